@@ -1,7 +1,8 @@
 // Write port arbiter: the four engines and the completion-record writer share the mesh write port.
 // Grants are decided a cycle ahead from registered valids, round robin over five sources, and never go
 // to a source granted in the current cycle. In the granted cycle the beat is merged by AND-OR of
-// registered data into a two-entry output buffer. A wr_nodata beat is granted in order but goes nowhere,
+// registered data into a two-entry output buffer. The merge runs in two chains, engines 0 and 1 from the
+// west and engines 3 and 2 from the east, which meet under the mesh pins. A wr_nodata beat is granted in order but goes nowhere,
 // and a wr_internal beat is sent to the front end through a lent cycle of the read-completion register.
 module dma_write_arbiter (
   input  logic              clk,
@@ -65,6 +66,15 @@ module dma_write_arbiter (
   logic         record_grant_low;
   logic         record_grant_high;
   logic         push;
+
+  localparam int BEAT_BITS = 58 + 512 + 64 + 20 + 3;
+
+  logic [3:0][BEAT_BITS-1:0] engine_beat;
+  (* keep *) logic [BEAT_BITS-1:0] west_first;
+  (* keep *) logic [BEAT_BITS-1:0] west_merged;
+  (* keep *) logic [BEAT_BITS-1:0] east_first;
+  (* keep *) logic [BEAT_BITS-1:0] east_merged;
+  logic [BEAT_BITS-1:0] engines_merged;
 
   logic [57:0]  merged_addr;
   logic [63:0]  merged_be;
@@ -150,23 +160,28 @@ module dma_write_arbiter (
   end
 
   // Merge of the granted beat
+  // Each engine's beat is gated under its own pins and joins the chain from its side, so only one
+  // beat-wide bus a side runs along the strip to the final merge. The chain nets are kept to hold
+  // that order in synthesis.
   always_comb begin
-    merged_addr = {58{record_grant}} & record_addr;
-    merged_data = {{256{record_grant_high}} & record_line, {256{record_grant_low}} & record_line};
-    merged_be = {{32{record_grant_high}}, {32{record_grant_low}}};
-    merged_pasid = {20{record_grant}} & record_pasid;
-    merged_hint = record_grant;
-    merged_last = 1'b0;
-    merged_fault = 1'b0;
     for (int e = 0; e < 4; e++) begin
-      merged_addr = merged_addr | ({58{wr_grant[e]}} & wr_addr[e]);
-      merged_data = merged_data | ({512{wr_grant[e]}} & wr_data[e]);
-      merged_be = merged_be | ({64{wr_grant[e]}} & wr_be[e]);
-      merged_pasid = merged_pasid | ({20{wr_grant[e]}} & wr_pasid[e]);
-      merged_hint = merged_hint | (wr_grant[e] & wr_hint[e]);
-      merged_last = merged_last | (wr_grant[e] & wr_last[e]);
-      merged_fault = merged_fault | (wr_grant[e] & wr_fault[e]);
+      engine_beat[e] = {wr_addr[e], wr_data[e], wr_be[e], wr_pasid[e], wr_hint[e], wr_last[e], wr_fault[e]};
     end
+  end
+
+  assign west_first = {BEAT_BITS{wr_grant[0]}} & engine_beat[0];
+  assign west_merged = west_first | ({BEAT_BITS{wr_grant[1]}} & engine_beat[1]);
+  assign east_first = {BEAT_BITS{wr_grant[3]}} & engine_beat[3];
+  assign east_merged = east_first | ({BEAT_BITS{wr_grant[2]}} & engine_beat[2]);
+  assign engines_merged = west_merged | east_merged;
+
+  always_comb begin
+    {merged_addr, merged_data, merged_be, merged_pasid, merged_hint, merged_last, merged_fault} = engines_merged;
+    merged_addr = merged_addr | ({58{record_grant}} & record_addr);
+    merged_data = merged_data | {{256{record_grant_high}} & record_line, {256{record_grant_low}} & record_line};
+    merged_be = merged_be | {{32{record_grant_high}}, {32{record_grant_low}}};
+    merged_pasid = merged_pasid | ({20{record_grant}} & record_pasid);
+    merged_hint = merged_hint | record_grant;
   end
 
   // Output buffer
