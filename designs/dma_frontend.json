@@ -54,6 +54,8 @@
       "rtl/top/dma_read_arbiter.sv",
       "rtl/top/dma_write_arbiter.sv",
       "rtl/top/dma_read_return.sv",
+      "rtl/top/dma_dispatch_register.sv",
+      "rtl/top/dma_staging_register.sv",
       "rtl/top/dma_completion_writer.sv",
       "rtl/top/dma_register_block.sv",
       "rtl/top/dma_register_bridge.sv",

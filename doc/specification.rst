@@ -616,7 +616,17 @@ writer and the final write merge sit between them in the strip. We merge the bus
 there. Each engine's write beat, read request and completion event is gated by its registered
 grant or select next to its pins and ORed into one passing bus of each kind, so only one bus of
 each kind crosses any cut of the strip. Without that merge the cut just west of the final merge
-would carry about 3,200 signals.
+would carry about 3,200 signals. The write beats merge in two chains, engines 0 and 1 from the west
+and engines 3 and 2 from the east, which meet at the final merge.
+
+Two buses run the length of the strip and are registered once on the way. The dispatch bus passes
+a register amid the engines, so a beat reaches its engine one cycle after the front end sends it,
+in the same order. The front end's copy of the read-completion register, which carries the
+internal beats into staging, passes a register halfway to the west edge, one cycle behind the
+engines' copy. Neither changes the order of anything that the front end sees, and the front end's
+slot credits count the dispatch as before. In the first routed top these paths missed 833 ps by up
+to 220 ps (about 500 um from the front end to ``u_engine3``) and 284 ps (about 300 um from the
+read-completion register to the front end).
 
 Sizes
 -----

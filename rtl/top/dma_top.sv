@@ -62,6 +62,9 @@ module dma_top (
   logic [3:0]        disp_valid;
   logic              disp_beat;
   logic [255:0]      disp_data;
+  logic [3:0]        engine_disp_valid;
+  logic              engine_disp_beat;
+  logic [255:0]      engine_disp_data;
   logic [3:0]        slot_free;
 
   // Engine read requests
@@ -79,6 +82,10 @@ module dma_top (
   logic              stage_valid;
   logic              stage_last;
   logic              stage_fault;
+  logic              frontend_stage_valid;
+  logic              frontend_stage_last;
+  logic              frontend_stage_fault;
+  logic [511:0]      frontend_stage_data;
 
   // Engine write beats
   logic [3:0]        wr_valid;
@@ -160,6 +167,36 @@ module dma_top (
     .issue_enable(issue_enable)
   );
 
+  // Dispatch register
+  // The bus crosses the whole strip, so it is registered once amid the engines.
+  dma_dispatch_register u_dispatch_register (
+    .clk(clk),
+    .rst_n(top_rst_n),
+    .scan_en(scan_en),
+    .in_valid(disp_valid),
+    .in_beat(disp_beat),
+    .in_data(disp_data),
+    .out_valid(engine_disp_valid),
+    .out_beat(engine_disp_beat),
+    .out_data(engine_disp_data)
+  );
+
+  // Staging register
+  // The front end's copy of the broadcast runs from the strip's middle to its west end.
+  dma_staging_register u_staging_register (
+    .clk(clk),
+    .rst_n(top_rst_n),
+    .scan_en(scan_en),
+    .in_valid(stage_valid),
+    .in_last(stage_last),
+    .in_fault(stage_fault),
+    .in_data(rdcpl_data),
+    .out_valid(frontend_stage_valid),
+    .out_last(frontend_stage_last),
+    .out_fault(frontend_stage_fault),
+    .out_data(frontend_stage_data)
+  );
+
   // Partitions
   dma_frontend u_frontend (
     .clk(clk),
@@ -178,10 +215,10 @@ module dma_top (
     .disp_beat(disp_beat),
     .disp_data(disp_data),
     .slot_free(slot_free),
-    .stage_valid(stage_valid),
-    .stage_last(stage_last),
-    .stage_fault(stage_fault),
-    .rdcpl_data(rdcpl_data),
+    .stage_valid(frontend_stage_valid),
+    .stage_last(frontend_stage_last),
+    .stage_fault(frontend_stage_fault),
+    .rdcpl_data(frontend_stage_data),
     .fe_evt_valid(fe_evt_valid),
     .fe_evt_status(fe_evt_status),
     .fe_evt_result(fe_evt_result),
@@ -210,9 +247,9 @@ module dma_top (
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
-    .disp_valid(disp_valid[0]),
-    .disp_beat(disp_beat),
-    .disp_data(disp_data),
+    .disp_valid(engine_disp_valid[0]),
+    .disp_beat(engine_disp_beat),
+    .disp_data(engine_disp_data),
     .slot_free(slot_free[0]),
     .rdreq_valid(rdreq_valid[0]),
     .rdreq_addr(rdreq_addr[0]),
@@ -255,9 +292,9 @@ module dma_top (
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
-    .disp_valid(disp_valid[1]),
-    .disp_beat(disp_beat),
-    .disp_data(disp_data),
+    .disp_valid(engine_disp_valid[1]),
+    .disp_beat(engine_disp_beat),
+    .disp_data(engine_disp_data),
     .slot_free(slot_free[1]),
     .rdreq_valid(rdreq_valid[1]),
     .rdreq_addr(rdreq_addr[1]),
@@ -300,9 +337,9 @@ module dma_top (
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
-    .disp_valid(disp_valid[2]),
-    .disp_beat(disp_beat),
-    .disp_data(disp_data),
+    .disp_valid(engine_disp_valid[2]),
+    .disp_beat(engine_disp_beat),
+    .disp_data(engine_disp_data),
     .slot_free(slot_free[2]),
     .rdreq_valid(rdreq_valid[2]),
     .rdreq_addr(rdreq_addr[2]),
@@ -345,9 +382,9 @@ module dma_top (
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
-    .disp_valid(disp_valid[3]),
-    .disp_beat(disp_beat),
-    .disp_data(disp_data),
+    .disp_valid(engine_disp_valid[3]),
+    .disp_beat(engine_disp_beat),
+    .disp_data(engine_disp_data),
     .slot_free(slot_free[3]),
     .rdreq_valid(rdreq_valid[3]),
     .rdreq_addr(rdreq_addr[3]),
