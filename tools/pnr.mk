@@ -95,7 +95,7 @@ pnr-ci-checks:
 # Routing of a placed partition: clock tree, global and detailed route, fill
 # and GDS, in a folder of its own so that placement can run again beside it.
 # The placed database is copied in, and a new one drops every later stage.
-ROUTE_LEVELS := dma_engine dma_frontend
+ROUTE_LEVELS := dma_engine dma_frontend dma_top
 
 route_work    = $(CURDIR)/build/route/$(1)
 route_results = $(call route_work,$(1))/results/asap7/$(1)/base
@@ -103,8 +103,12 @@ route_results = $(call route_work,$(1))/results/asap7/$(1)/base
 # The tree builder's own limits: skew within 25 ps, leaf slew within 70 ps at SS
 PNR_TREE_LIMITS := -max_skew 25 -max_sink_slew 70
 
+# The top's settings of laypnr's own, kept in the database from the tree on
+PNR_TOP_SETTINGS := $(CURDIR)/tools/pnr_top_settings.tcl
+
 route_flow = $(subst WORK_HOME=$(call pnr_work,$(1)),WORK_HOME=$(call route_work,$(1)),$(call pnr_flow,$(1))) \
-	TREE_LIMITS='$(PNR_TREE_LIMITS)'
+	TREE_LIMITS='$(PNR_TREE_LIMITS)' \
+	$(if $(filter dma_top,$(1)),TOOL_SETTINGS_TCL=$(PNR_TOP_SETTINGS))
 
 define route_inputs
 	test -s $(call pnr_results,$(1))/3_place.odb && test -s $(call pnr_results,$(1))/3_place.sdc
