@@ -37,76 +37,78 @@ proc clock_buffer { name master input output x y } {
   return $buffer
 }
 
-# Pin wires run up the SRAM channels, so they get double width and spacing
-create_ndr -name sram_clock -width {M4:M6 *2} -spacing {M4:M6 *2}
+if { [llength $::sram_clock_pins] > 0 } {
+  # Pin wires run up the SRAM channels, so they get double width and spacing
+  create_ndr -name sram_clock -width {M4:M6 *2} -spacing {M4:M6 *2}
 
-# Trunk net, driven from the net below the root buffer
-set root [$block findNet [lindex $::sram_clock_pins 0 1]]
-set sinks [lmap term [$root getITerms] { expr { [$term isInputSignal] ? $term : [continue] } }]
-set root_buffer [[lindex $sinks 0] getInst]
-if { [llength $sinks] != 1 || ![regexp {^BUF} [[$root_buffer getMaster] getName]] } {
-  utl::error FLW 913 "The clock net [$root getName] has no single root buffer."
+  # Trunk net, driven from the net below the root buffer
+  set root [$block findNet [lindex $::sram_clock_pins 0 1]]
+  set sinks [lmap term [$root getITerms] { expr { [$term isInputSignal] ? $term : [continue] } }]
+  set root_buffer [[lindex $sinks 0] getInst]
+  if { [llength $sinks] != 1 || ![regexp {^BUF} [[$root_buffer getMaster] getName]] } {
+    utl::error FLW 913 "The clock net [$root getName] has no single root buffer."
+  }
+  set below_root [$root_buffer findITerm Y]
+  set trunk_net [odb::dbNet_create $block sram_clock_trunk]
+  $trunk_net setSigType CLOCK
+  set feed_places {}
+
+  set index 0
+  dict for {sram entries} $srams {
+    lassign [lindex $entries 0] first_pin root_name
+    lassign [$first_pin getAvgXY] found pin_x pin_y
+    set box [$sram getBBox]
+    if { $pin_x - [$box xMin] < [$box xMax] - $pin_x } {
+      set x [expr { [$box xMin] - 2 * $dbu }]
+    } else {
+      set x [expr { [$box xMax] + 2 * $dbu }]
+    }
+
+    set row_y ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if { $x < [$box xMin] || $x > [$box xMax] || [row_blocked $box $x] } {
+        continue
+      }
+      if { $pin_y >= [$box yMin] && $pin_y <= [$box yMax] } {
+        set row_y [$box yMin]
+        break
+      }
+      if { [$box yMax] <= $pin_y && ($row_y == "" || [$box yMin] > $row_y) } {
+        set row_y [$box yMin]
+      }
+    }
+    if { $row_y == "" } {
+      utl::error FLW 912 "No row below the clock pins of [$sram getName]."
+    }
+
+    set name sram_clock_$index
+    incr index
+    set sram_net [odb::dbNet_create $block $name]
+    $sram_net setSigType CLOCK
+    clock_buffer ${name}_feed BUFx12_ASAP7_75t_L $trunk_net $sram_net $x $row_y
+    lappend feed_places [list $x $row_y]
+    foreach entry $entries {
+      set pin [lindex $entry 0]
+      set pin_name [[$pin getMTerm] getName]
+      set pin_net [odb::dbNet_create $block ${name}_$pin_name]
+      $pin_net setSigType CLOCK
+      clock_buffer ${name}_${pin_name}_buffer BUFx12_ASAP7_75t_L $sram_net $pin_net $x $row_y
+      $pin connect $pin_net
+      assign_ndr -ndr sram_clock -net ${name}_$pin_name
+    }
+    puts [format "%s clocked from %s, buffers at (%.1f, %.1f), pins %.1f um above" [$sram getName] \
+      [$trunk_net getName] [expr { double($x) / $dbu }] [expr { double($row_y) / $dbu }] \
+      [expr { double($pin_y - $row_y) / $dbu }]]
+  }
+
+  # Trunk buffer amid the feed buffers
+  set trunk_x [expr { int([tcl::mathop::+ {*}[lmap place $feed_places { lindex $place 0 }]] / [llength $feed_places]) }]
+  set trunk_y [expr { int([tcl::mathop::+ {*}[lmap place $feed_places { lindex $place 1 }]] / [llength $feed_places]) }]
+  clock_buffer sram_clock_trunk_buffer BUFx12_ASAP7_75t_L [$below_root getNet] $trunk_net $trunk_x $trunk_y
+  global_connect
+  detailed_placement
 }
-set below_root [$root_buffer findITerm Y]
-set trunk_net [odb::dbNet_create $block sram_clock_trunk]
-$trunk_net setSigType CLOCK
-set feed_places {}
-
-set index 0
-dict for {sram entries} $srams {
-  lassign [lindex $entries 0] first_pin root_name
-  lassign [$first_pin getAvgXY] found pin_x pin_y
-  set box [$sram getBBox]
-  if { $pin_x - [$box xMin] < [$box xMax] - $pin_x } {
-    set x [expr { [$box xMin] - 2 * $dbu }]
-  } else {
-    set x [expr { [$box xMax] + 2 * $dbu }]
-  }
-
-  set row_y ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if { $x < [$box xMin] || $x > [$box xMax] || [row_blocked $box $x] } {
-      continue
-    }
-    if { $pin_y >= [$box yMin] && $pin_y <= [$box yMax] } {
-      set row_y [$box yMin]
-      break
-    }
-    if { [$box yMax] <= $pin_y && ($row_y == "" || [$box yMin] > $row_y) } {
-      set row_y [$box yMin]
-    }
-  }
-  if { $row_y == "" } {
-    utl::error FLW 912 "No row below the clock pins of [$sram getName]."
-  }
-
-  set name sram_clock_$index
-  incr index
-  set sram_net [odb::dbNet_create $block $name]
-  $sram_net setSigType CLOCK
-  clock_buffer ${name}_feed BUFx12_ASAP7_75t_L $trunk_net $sram_net $x $row_y
-  lappend feed_places [list $x $row_y]
-  foreach entry $entries {
-    set pin [lindex $entry 0]
-    set pin_name [[$pin getMTerm] getName]
-    set pin_net [odb::dbNet_create $block ${name}_$pin_name]
-    $pin_net setSigType CLOCK
-    clock_buffer ${name}_${pin_name}_buffer BUFx12_ASAP7_75t_L $sram_net $pin_net $x $row_y
-    $pin connect $pin_net
-    assign_ndr -ndr sram_clock -net ${name}_$pin_name
-  }
-  puts [format "%s clocked from %s, buffers at (%.1f, %.1f), pins %.1f um above" [$sram getName] \
-    [$trunk_net getName] [expr { double($x) / $dbu }] [expr { double($row_y) / $dbu }] \
-    [expr { double($pin_y - $row_y) / $dbu }]]
-}
-
-# Trunk buffer amid the feed buffers
-set trunk_x [expr { int([tcl::mathop::+ {*}[lmap place $feed_places { lindex $place 0 }]] / [llength $feed_places]) }]
-set trunk_y [expr { int([tcl::mathop::+ {*}[lmap place $feed_places { lindex $place 1 }]] / [llength $feed_places]) }]
-clock_buffer sram_clock_trunk_buffer BUFx12_ASAP7_75t_L [$below_root getNet] $trunk_net $trunk_x $trunk_y
-global_connect
-detailed_placement
 
 # Port buffers
 # Every switching port needs a buffer of its own, and placement left some

@@ -1,15 +1,21 @@
 # Clock wires and SRAM clock pins
 
+# Settings of the layout tool that the level keeps in its database
+if { [env_var_exists_and_non_empty TOOL_SETTINGS_TCL] } {
+  source $::env(TOOL_SETTINGS_TCL)
+}
+
 # Clock nets are routed on M4 and above. The platform's clock wire value is well
 # over their resistance and would make the tree slow and deep.
 set_wire_rc -clock -layer M5
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off here and hung on the
-# register tree once it is built.
+# register tree once it is built. Hardened partitions stay on the tree, which
+# balances them by the insertion delay that their timing views give.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {

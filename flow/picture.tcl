@@ -7,7 +7,7 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
-foreach lef [glob -nocomplain build/pnr/*/views/*.lef] {
+foreach lef [glob -nocomplain build/handoff/*/*.lef] {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)

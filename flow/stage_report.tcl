@@ -4,8 +4,14 @@ proc report_stage { stage } {
   set report [open $::env(REPORTS_DIR)/$stage.summary.txt w]
   foreach corner {slow fast} {
     foreach {kind delay} {setup max hold min} {
-      set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
-      set slack [expr { [llength $paths] ? [[lindex $paths 0] slack] : "none" }]
+      # One path comes back for each group, so the worst is the least of them
+      set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+        $path slack
+      }]
+      if { [llength $slacks] == 0 } {
+        utl::error FLW 914 "No $kind path at the $corner corner."
+      }
+      set slack [tcl::mathfunc::min {*}$slacks]
       puts $report [format "%s_%s_worst_ps %.1f" $kind $corner [expr { $slack * 1e12 }]]
     }
   }

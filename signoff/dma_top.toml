@@ -1,10 +1,10 @@
-include = "signoff/dma_top.limits.toml"
+include = ["signoff/dma_top.limits.toml", "signoff/dma_top.bumps.toml"]
 design = "designs/dma_top.json"
 
 [files]
 synth = "build/synth/dma_top/netlist.v"
-def = "build/pnr/dma_top/final.def"
-gds = "build/pnr/dma_top/final.gds"
+def = "build/route/dma_top/dma_top.def"
+gds = "build/route/dma_top/dma_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,12 +20,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# The hardened partitions; their abstracts and timing views come with the routed partitions
+# The hardened partitions by their routed hand-off views
 [[macro]]
 name = "dma_engine"
+lef = "build/handoff/dma_engine/dma_engine.lef"
+gds = "build/handoff/dma_engine/dma_engine.gds"
+lib = { slow = "build/handoff/dma_engine/dma_engine_slow.lib", fast = "build/handoff/dma_engine/dma_engine_fast.lib" }
 
 [[macro]]
 name = "dma_frontend"
+lef = "build/handoff/dma_frontend/dma_frontend.lef"
+gds = "build/handoff/dma_frontend/dma_frontend.gds"
+lib = { slow = "build/handoff/dma_frontend/dma_frontend_slow.lib", fast = "build/handoff/dma_frontend/dma_frontend_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -3,14 +3,16 @@
 export DESIGN_NAME = dma_top
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# Partitions by the abstracts and timing views of their placed layouts
-VIEW_HOME = $(PROJECT_DIR)/build/pnr
-export ADDITIONAL_LEFS = $(VIEW_HOME)/dma_engine/views/dma_engine.lef \
-                         $(VIEW_HOME)/dma_frontend/views/dma_frontend.lef
-export MACRO_SLOW_LIBS = $(VIEW_HOME)/dma_engine/views/dma_engine_slow.lib \
-                         $(VIEW_HOME)/dma_frontend/views/dma_frontend_slow.lib
-export MACRO_FAST_LIBS = $(VIEW_HOME)/dma_engine/views/dma_engine_fast.lib \
-                         $(VIEW_HOME)/dma_frontend/views/dma_frontend_fast.lib
+# Partitions by the abstracts, timing views and layouts of their routed hand-off
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/handoff
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dma_engine/dma_engine.lef \
+                         $(PARTITION_VIEWS)/dma_frontend/dma_frontend.lef
+export MACRO_SLOW_LIBS = $(PARTITION_VIEWS)/dma_engine/dma_engine_slow.lib \
+                         $(PARTITION_VIEWS)/dma_frontend/dma_frontend_slow.lib
+export MACRO_FAST_LIBS = $(PARTITION_VIEWS)/dma_engine/dma_engine_fast.lib \
+                         $(PARTITION_VIEWS)/dma_frontend/dma_frontend_fast.lib
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/dma_engine/dma_engine.gds \
+                         $(PARTITION_VIEWS)/dma_frontend/dma_frontend.gds
 
 # Outline: the strip is sized by the wires that run along it, the channels by the
 # specification's limit of 12 um. A strip of 65 um overflowed badly under u_engine1
