@@ -1,0 +1,124 @@
+# Scan shift and four-state simulation of every level
+# make scan-shift, scan-shift-LEVEL, four-state, four-state-LEVEL, verify-cases
+
+include tools/sim.mk
+
+VERIFY_LEVELS     := dma_engine dma_frontend dma_top
+VERIFY_DIR        ?= build/verify
+VERIFY_TIME_LIMIT ?= 3600
+PYTHON            ?= python3
+
+.PHONY: scan-shift four-state verify-cases scan-shift-cases four-state-cases \
+	$(addprefix scan-shift-,$(VERIFY_LEVELS)) $(addprefix four-state-,$(VERIFY_LEVELS))
+
+# Final netlists
+# The top is read from its routed netlist once there is one, and until then
+# from a netlist written from its placed database. Either way it takes the
+# partitions' routed netlists for its macros.
+routed_netlist = build/route/$(1)/results/asap7/$(1)/base/6_final.v
+routed_db      = build/route/$(1)/results/asap7/$(1)/base/3_place.odb
+placed_db      = build/pnr/$(1)/results/asap7/$(1)/base/3_place.odb
+stitch_log     = build/pnr/$(1)/logs/asap7/$(1)/base/3_3_place_gp.log
+TOP_PLACED_DB  := $(call placed_db,dma_top)
+
+dma_engine_FINAL_NETLIST   ?= $(call routed_netlist,dma_engine)
+dma_frontend_FINAL_NETLIST ?= $(call routed_netlist,dma_frontend)
+dma_top_FINAL_NETLIST      ?= $(or $(wildcard $(call routed_netlist,dma_top)),$(VERIFY_DIR)/dma_top/placed.v)
+dma_top_PARTITION_NETLISTS := $(dma_engine_FINAL_NETLIST) $(dma_frontend_FINAL_NETLIST)
+
+$(VERIFY_DIR)/dma_top/placed.v: $(TOP_PLACED_DB)
+	$(sim_netlist_from_db)
+
+# The stitch log is compared only while the placement it was written by is
+# the one that the netlist was routed from, since a level can be placed again
+# while its last route stands.
+netlist_db = $(if $(filter build/route/%,$($(1)_FINAL_NETLIST)),$(call routed_db,$(1)),$(call placed_db,$(1)))
+
+scan_shift_run = $(PYTHON) scripts/scan_shift.py $(1) --netlist $($(1)_FINAL_NETLIST) \
+	$(addprefix --partition ,$($(1)_PARTITION_NETLISTS)) \
+	$(if $(wildcard $(call stitch_log,$(1))),--stitch-log $(call stitch_log,$(1)) \
+	  --stitch-db $(call placed_db,$(1)) --netlist-db $(call netlist_db,$(1))) \
+	--simulator '$(SIM_GATE)' --time-limit $(VERIFY_TIME_LIMIT)
+
+# Scan shift
+# Every chain of a level's final netlist shifts a walking one and a random
+# word with scan_en high, and must return them after its traced length.
+scan-shift:
+	@status=0; for level in $(VERIFY_LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-$$level || status=1; \
+	done; exit $$status
+
+$(addprefix scan-shift-,$(VERIFY_LEVELS)): scan-shift-%:
+	@$(call scan_shift_run,$*) --out $(VERIFY_DIR)/scan/$* > $(VERIFY_DIR)/scan/$*.log 2>&1 \
+	  || { status=$$?; cat $(VERIFY_DIR)/scan/$*.log; exit $$status; }; tail -n 1 $(VERIFY_DIR)/scan/$*.log
+
+scan-shift-dma_top: $(dma_top_FINAL_NETLIST)
+
+$(addprefix scan-shift-,$(VERIFY_LEVELS)) $(addprefix four-state-,$(VERIFY_LEVELS)): | $(VERIFY_DIR)/scan $(VERIFY_DIR)/four_state
+
+$(VERIFY_DIR)/scan $(VERIFY_DIR)/four_state $(VERIFY_DIR)/cases:
+	mkdir -p $@
+
+# Four-state runs
+# The RTL and the final netlist of every level start with every register
+# unknown, and their control outputs must be known at every edge after reset.
+four_state_run = $(PYTHON) tb/xstate/four_state.py $(1) --time-limit $(VERIFY_TIME_LIMIT)
+
+four-state:
+	@status=0; for level in $(VERIFY_LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) four-state-$$level || status=1; \
+	done; exit $$status
+
+$(addprefix four-state-,$(VERIFY_LEVELS)): four-state-%:
+	@status=0; \
+	$(call four_state_run,$*) --simulator '$(SIM_RTL)' --out $(VERIFY_DIR)/four_state/$*.rtl \
+	  > $(VERIFY_DIR)/four_state/$*.rtl.log 2>&1 || status=1; \
+	tail -n 1 $(VERIFY_DIR)/four_state/$*.rtl.log; \
+	$(if $(filter dma_top,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(dma_top_FINAL_NETLIST) \
+	  > $(VERIFY_DIR)/four_state/$*.netlist_build.log || { echo "FAIL dma_top netlist four-state cannot run: no netlist"; exit 1; };) \
+	$(call four_state_run,$*) --netlist $($*_FINAL_NETLIST) $(addprefix --partition ,$($*_PARTITION_NETLISTS)) \
+	  --simulator '$(SIM_GATE)' --out $(VERIFY_DIR)/four_state/$*.netlist \
+	  > $(VERIFY_DIR)/four_state/$*.netlist.log 2>&1 || status=1; \
+	tail -n 1 $(VERIFY_DIR)/four_state/$*.netlist.log; \
+	exit $$status
+
+# Bad cases
+# Each check must reject every case kept for it, with the message named on
+# the case's first line. A scan case edits a copy of its level's final
+# netlist, and a four-state case drops lines from a copy of one RTL file.
+verify-cases: scan-shift-cases four-state-cases
+
+scan-shift-cases: | $(VERIFY_DIR)/cases
+	@for case in tests/cases/scan/*.txt; do \
+	  name=$$(basename $$case .txt); log=$(VERIFY_DIR)/cases/scan_$$name.log; \
+	  level=$$(sed -n 's/^level: *//p' $$case); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  case $$level in \
+	    dma_engine) netlist=$(dma_engine_FINAL_NETLIST) ;; \
+	    dma_frontend) netlist=$(dma_frontend_FINAL_NETLIST) ;; \
+	    *) echo "FAIL $$case: no level"; exit 1 ;; \
+	  esac; \
+	  if $(PYTHON) scripts/scan_shift.py $$level --netlist $$netlist --case $$case \
+	      --simulator '$(SIM_GATE)' --out $(VERIFY_DIR)/cases/scan_$$name > $$log 2>&1; then \
+	    echo "FAIL $$case passed the check"; exit 1; \
+	  elif [ -z "$$expect" ] || ! grep "^FAIL" $$log | grep -qF "$$expect"; then \
+	    echo "FAIL $$case: no '$$expect' in the check's output"; tail -n 5 $$log; exit 1; \
+	  else \
+	    echo "ok   $$case rejected: $$expect"; \
+	  fi; \
+	done
+
+four-state-cases: | $(VERIFY_DIR)/cases
+	@for case in tests/cases/four_state/*.txt; do \
+	  name=$$(basename $$case .txt); log=$(VERIFY_DIR)/cases/four_state_$$name.log; \
+	  level=$$(sed -n 's/^level: *//p' $$case); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if $(call four_state_run,$$level) --case $$case --simulator '$(SIM_RTL)' \
+	      --out $(VERIFY_DIR)/cases/four_state_$$name > $$log 2>&1; then \
+	    echo "FAIL $$case passed the check"; exit 1; \
+	  elif [ -z "$$expect" ] || ! grep "^FAIL" $$log | grep -qF "$$expect"; then \
+	    echo "FAIL $$case: no '$$expect' in the check's output"; tail -n 5 $$log; exit 1; \
+	  else \
+	    echo "ok   $$case rejected: $$expect"; \
+	  fi; \
+	done
