@@ -100,6 +100,13 @@ ROUTE_LEVELS := dma_engine dma_frontend dma_top
 route_work    = $(CURDIR)/build/route/$(1)
 route_results = $(call route_work,$(1))/results/asap7/$(1)/base
 
+# Levels whose routed layout gets the electrical repair, in a flow variant of its own
+ECO_LEVELS      := dma_engine dma_frontend dma_top
+ECO_SLEW_MARGIN ?= 10
+
+eco_results = $(call route_work,$(1))/results/asap7/$(1)/eco
+route_final = $(if $(filter $(1),$(ECO_LEVELS)),$(call eco_results,$(1)),$(call route_results,$(1)))
+
 # The tree builder's own limits: skew within 25 ps, leaf slew within 70 ps at SS
 PNR_TREE_LIMITS := -max_skew 25 -max_sink_slew 70
 
@@ -133,8 +140,10 @@ $(addprefix pnr-route-,$(ROUTE_LEVELS)): pnr-route-%:
 	$(call route_stage,$*,cts)
 	$(call route_stage,$*,route)
 	$(call route_stage,$*,finish)
-	cp $(call route_results,$*)/6_final.def $(call route_work,$*)/$*.def
-	cp $(call route_results,$*)/6_final.gds $(call route_work,$*)/$*.gds
+	$(if $(filter $*,$(ECO_LEVELS)),$(MAKE) --no-print-directory $(call eco_results,$*)/6_final.gds)
+	for type in def gds odb sdc v; do \
+	  cp -p $(call route_final,$*)/6_final.$$type $(call route_work,$*)/$*.$$type; \
+	done
 
 # One stage by the flow's name: make pnr-route-stage-dma_engine STAGE=grt
 $(addprefix pnr-route-stage-,$(ROUTE_LEVELS)): pnr-route-stage-%:
@@ -154,4 +163,44 @@ $(addprefix pnr-route-from-,$(ROUTE_LEVELS)): pnr-route-from-%:
 # SCRIPT runs another script of flow/ on the routing work in the same way.
 $(addprefix pnr-route-report-,$(ROUTE_LEVELS)): pnr-route-report-%:
 	test -n "$(STAGE)"
-	$(call route_script,$*,$(or $(SCRIPT),report_route.tcl),REPORT_DIR=$(call route_work,$*))
+	$(call route_script,$*,$(or $(SCRIPT),report_route.tcl),REPORT_DIR=$(call route_work,$*) \
+	  $(if $(and $(filter $*,$(ECO_LEVELS)),$(filter 6_%,$(STAGE))),FLOW_VARIANT=eco))
+
+# Electrical repair of the finished layout: ports that meet logic get their
+# buffer back, pins within ECO_SLEW_MARGIN percent of their slew limit get
+# stronger drivers, and the new database goes through the flow's final report
+# and GDS merge. make pnr-route-eco-LEVEL redoes it.
+.PHONY: $(addprefix pnr-route-eco-,$(ECO_LEVELS))
+
+define route_eco
+$(call eco_results,$(1))/6_final.gds: $(call route_results,$(1))/6_final.gds $(CURDIR)/flow/eco_electrical.tcl
+	mkdir -p $(call eco_results,$(1))
+	$(call route_script,$(1),eco_electrical.tcl,FLOW_VARIANT=eco \
+	  ECO_SOURCE=$(call route_results,$(1))/6_final ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+	$(call route_flow,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call route_eco,$(level))))
+
+$(addprefix pnr-route-eco-,$(ECO_LEVELS)): pnr-route-eco-%:
+	rm -f $(call eco_results,$*)/6_final.gds
+	$(MAKE) --no-print-directory $(call eco_results,$*)/6_final.gds
+	for type in def gds odb sdc v; do \
+	  cp -p $(call eco_results,$*)/6_final.$$type $(call route_work,$*)/$*.$$type; \
+	done
+
+# Hand-off of a routed partition to the top: abstract, a timing view and
+# parasitics for each corner, netlist, constraints and GDS in build/handoff/LEVEL.
+# Each corner's view is written in a session of its own.
+HANDOFF_DIR := $(CURDIR)/build/handoff
+
+.PHONY: $(addprefix pnr-handoff-,$(ROUTE_LEVELS))
+
+$(addprefix pnr-handoff-,$(ROUTE_LEVELS)): pnr-handoff-%:
+	for type in odb sdc v gds; do test -s $(call route_work,$*)/$*.$$type || exit 1; done
+	rm -rf $(HANDOFF_DIR)/$*
+	mkdir -p $(HANDOFF_DIR)/$*
+	for corner in slow fast typ; do \
+	  $(call route_script,$*,write_views.tcl,CORNERS=$$corner RUN_LOG_NAME_STEM=write_views_$$corner \
+	    VIEW_SOURCE=$(call route_work,$*)/$* VIEW_DIR=$(HANDOFF_DIR)/$*) || exit 1; \
+	done
+	cp $(call route_work,$*)/$*.v $(call route_work,$*)/$*.sdc $(call route_work,$*)/$*.gds $(HANDOFF_DIR)/$*/
