@@ -30,6 +30,7 @@ proc sram_row { name } {
 
 # Origins go on the M4 track pitch
 set pitch 0.048
+set gap [expr { ceil($::env(SRAM_STACK_GAP) / $pitch - 1e-6) * $pitch }]
 foreach inst $srams {
   set name [$inst getName]
   if { ![regexp {half\[?(\d)} [string map {\\ ""} $name] -> half] } {
@@ -38,7 +39,7 @@ foreach inst $srams {
   set master [$inst getMaster]
   set width [expr { double([$master getWidth]) / $dbu }]
   set height [expr { double([$master getHeight]) / $dbu }]
-  set y [expr { ceil($core_bottom / $pitch) * $pitch + [sram_row $name] * $height }]
+  set y [expr { ceil($core_bottom / $pitch) * $pitch + [sram_row $name] * ($height + $gap) }]
 
   # The west column is mirrored so that its pins, on the macro's left edge, face east
   if { $half == 0 } {

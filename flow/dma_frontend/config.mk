@@ -7,13 +7,18 @@ export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-# Outline: three SRAMs stacked on each side set the height, plus one row so that
-# the stack can start on the M4 track grid
+# Outline: three SRAMs stacked on each side set the height, plus one row that
+# holds the step onto the M4 track grid and the two gaps in the stack
 export CORE_HEIGHT         = 140.67
 export OUTLINE_UTILIZATION = 0.52
 export OUTLINE_MARGIN      = 1.08
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_frontend.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn_partition.tcl
+
+# An SRAM's M4 blockage is wide metal, which must stand 72 nm from any other M4
+# shape, the SRAM below and wires at the first pin above included, so the stack
+# leaves 72 nm rounded up to the M4 track pitch (96 nm) between macros.
+export SRAM_STACK_GAP = 0.072
 
 # Pins and layers: submission wires cross the west column on M6
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_frontend.tcl

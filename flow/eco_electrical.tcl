@@ -1,0 +1,276 @@
+# Electrical repair of a routed partition: port buffers and slew
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE).odb
+read_sdc $::env(ECO_SOURCE).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set margin [expr { $::env(ECO_SLEW_MARGIN) / 100.0 }]
+
+# The functional constraints hold scan_en, and the timer then gives its tree
+# the slews of idle pins, so every repair after the clock tree has missed it.
+# The case is lifted here, and the constraints written at the end keep it.
+unset_case_analysis [get_ports scan_en]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# Ports without a buffer
+# Setup repair removes buffers on failing paths, port buffers among them. A
+# port is bare where a cell other than a buffer or inverter sits on its net.
+# Clock and supply ports are left out, as in the flow, and so is scan_en,
+# which both modes hold.
+proc port_cells { bterm } {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] == "INPUT" } {
+    return [$net getITerms]
+  }
+  return [lmap term [$net getITerms] { expr { [$term isOutputSignal] ? $term : [continue] } }]
+}
+
+proc unbuffered_ports { } {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getSigType] != "SIGNAL" || $net == "NULL" || [$net getSigType] == "CLOCK"
+         || [$bterm getName] == "scan_en" } {
+      continue
+    }
+    foreach term [port_cells $bterm] {
+      if { ![regexp {^(BUF|HB|INV)} [[[$term getInst] getMaster] getName]] } {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# Pins near their limit
+# Pins within ECO_SLEW_MARGIN percent of their limit on extracted wires get a
+# stronger driver. The design-wide limit is lowered by the margin, and the
+# timer's own list of violators is read back. Macro pins have no limit of
+# their own, so they are left out.
+set limit [sta::max_slew_check_limit]
+set target [expr { $limit * min(1.0, 1.0 - $margin) }]
+set_max_transition $target [current_design]
+set report_file $::env(REPORTS_DIR)/6_0_eco_slew.rpt
+
+proc pins_near_limit { report_file } {
+  report_check_types -max_slew -violators > $report_file
+  set pins {}
+  set source [open $report_file]
+  foreach line [split [read $source] "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+      if { [lsearch -exact $pins $name] < 0 } {
+        lappend pins $name
+      }
+    }
+  }
+  close $source
+  set kept {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      lappend kept [get_ports $name]
+      continue
+    }
+    if { ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+proc pin_slew { pin } {
+  return [get_property $pin slew_max]
+}
+
+# The next drive of the same family and threshold voltage that is not barred
+proc stronger_master { name } {
+  if { ![regexp {^(.+x)(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> family drive fast suffix] } {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set candidate [$master getName]
+      if { ![regexp {^(.+x)(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} $candidate -> other_family other_drive other_fast other_suffix] } {
+        continue
+      }
+      if { $other_family != $family || $other_suffix != $suffix || $other_drive <= $drive } {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $candidate] } {
+          set barred 1
+        }
+      }
+      if { !$barred && ($best == "" || $other_drive < $best_drive) } {
+        set best $candidate
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+set ports [unbuffered_ports]
+set first_pins [pins_near_limit $report_file]
+set first_slews [dict create]
+foreach pin $first_pins {
+  dict set first_slews [get_full_name $pin] [pin_slew $pin]
+}
+puts [format "Electrical ECO: %d ports without a buffer, %d pins above %.1f ps" \
+  [llength $ports] [llength $first_pins] $target]
+
+# Edits
+# The incremental global route starts ahead of them, so that it sees every new
+# and changed net.
+set changed_cells [dict create]
+if { [llength $ports] > 0 || [llength $first_pins] > 0 } {
+  remove_fillers
+  global_route -start_incremental
+
+  set index 0
+  foreach bterm $ports {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [[$bterm getNet] getName] \
+      -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+
+    # The buffer may get a number appended, so it is found on the port's net
+    set buffer [[lindex [port_cells $bterm] 0] getInst]
+    dict set changed_cells [$buffer getName] new
+
+    # An input's buffer stands at the pin and drives the wire to the logic,
+    # since a buffer beside the logic added 55 ps on the slow ramp of that
+    # wire. An output's buffer stands beside its driver. The buffer is LVT,
+    # because these ports lost their buffers to setup repair in the first place.
+    if { [$bterm getIoType] == "INPUT" } {
+      set box [$bterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    } else {
+      foreach term [[[$buffer findITerm A] getNet] getITerms] {
+        if { [$term isOutputSignal] } {
+          lassign [[$term getInst] getLocation] x y
+        }
+      }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "Port %s: %s at (%.2f, %.2f)" $name [$buffer getName] \
+      [expr { double($x) / [$block getDbUnitsPerMicron] }] [expr { double($y) / [$block getDbUnitsPerMicron] }]]
+    incr index
+  }
+
+  set pins [pins_near_limit $report_file]
+  for { set round 1 } { $round <= 4 && [llength $pins] > 0 } { incr round } {
+    set drivers {}
+    foreach pin $pins {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if { $driver != "" && [lsearch -exact $drivers [get_full_name $driver]] < 0 } {
+        lappend drivers [get_full_name $driver]
+      }
+    }
+    set resized 0
+    foreach driver_name $drivers {
+      set inst [sta::sta_to_db_inst [[get_pins $driver_name] instance]]
+      set old [[$inst getMaster] getName]
+      set new [stronger_master $old]
+      if { $new == "" } {
+        utl::warn FLW 931 "No stronger cell than $old for [$inst getName]."
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [get_lib_cells */$new]
+      if { ![dict exists $changed_cells [$inst getName]] } {
+        dict set changed_cells [$inst getName] $old
+      }
+      puts [format "Round %d: %s %s -> %s" $round [$inst getName] $old $new]
+      incr resized
+    }
+    if { $resized == 0 } {
+      break
+    }
+    set pins [pins_near_limit $report_file]
+  }
+  if { [llength $pins] > 0 } {
+    utl::warn FLW 932 "[llength $pins] pins stay above the margin."
+  }
+}
+
+foreach name [dict keys $first_slews] {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    set pin [get_ports $name]
+  }
+  puts [format "  %-40s %7.1f -> %7.1f ps" $name [dict get $first_slews $name] [pin_slew $pin]]
+}
+
+# Legalize and route again
+# Only new and resized cells move, and only their nets are routed again.
+if { [dict size $changed_cells] > 0 } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $changed_cells [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every net on a changed cell loses its wire, since its pins moved or changed shape
+  set nets {}
+  foreach name [dict keys $changed_cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] == "SIGNAL" && [lsearch -exact $nets $net] < 0 } {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "Electrical ECO: [dict size $changed_cells] cells new or resized, [llength $nets] nets routed again"
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  if { ![design_is_routed] } {
+    utl::error FLW 934 "The ECO left nets unrouted."
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# Check on the new wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set_max_transition $target [current_design]
+set over 0
+set near [pins_near_limit $::env(REPORTS_DIR)/6_0_eco_final_slew.rpt]
+foreach pin $near {
+  if { [pin_slew $pin] > $limit } {
+    incr over
+  }
+}
+set bare [llength [unbuffered_ports]]
+puts "Electrical ECO: after routing $bare ports without a buffer, [llength $near] pins above the margin, $over over the limit"
+if { $over > 0 || $bare > 0 } {
+  utl::error FLW 933 "$over pins stay over the slew limit and $bare ports without a buffer after the ECO."
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/6_final.sdc
