@@ -6,13 +6,16 @@ PYTHON     ?= python3
 
 .PHONY: all ci ci-signoff ci-early ci-equiv place ci-place floorplan-check-cases pictures route \
 	$(addprefix place-,$(LEVELS)) $(addprefix picture-,$(LEVELS)) $(addprefix clean-place-,$(LEVELS)) \
-	$(addprefix route-,$(PARTITIONS)) $(addprefix route-picture-,$(PARTITIONS))
+	$(addprefix route-,$(LEVELS)) $(addprefix route-picture-,$(LEVELS)) signoff
 
 all: place
 
+include verify.mk
 include tools/synth.mk
 include tools/equiv.mk
 include tools/pnr.mk
+include flow/partitions.mk
+include flat.mk
 
 # Floorplan and placement
 # A level is placed from its synthesized netlist, then reported, drawn and checked.
@@ -26,29 +29,57 @@ $(addprefix place-,$(LEVELS)): place-%: synth-%
 
 $(addprefix clean-place-,$(LEVELS)): clean-place-%: pnr-clean-%
 
-# The top is placed against abstracts and timing views of the placed partitions
-define partition_views
-build/pnr/$(1)/views/$(1).lef: $(call pnr_results,$(1))/3_place.odb
-	$(MAKE) --no-print-directory pnr-views-$(1)
+# Partitions by files, from netlist to hand-off, so that the top rebuilds only
+# what has changed below it
+define partition_chain
+$(call pnr_results,$(1))/3_place.odb: build/synth/$(1)/netlist.v
+	$(MAKE) --no-print-directory place-$(1)
+build/route/$(1)/$(1).gds: $(call pnr_results,$(1))/3_place.odb
+	$(MAKE) --no-print-directory route-$(1)
+build/handoff/$(1)/$(1).lef: build/route/$(1)/$(1).gds
+	$(MAKE) --no-print-directory handoff-$(1)
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_chain,$(partition))))
 
-place-dma_top: $(foreach partition,$(PARTITIONS),build/pnr/$(partition)/views/$(partition).lef)
+# The top is placed against the abstracts and timing views of the routed partitions
+place-dma_top: $(foreach partition,$(PARTITIONS),build/handoff/$(partition)/$(partition).lef)
 
-# Clock tree, routing and GDS of the partitions
-# Each partition is routed from its placed database in build/route/LEVEL, which
+# Clock tree, routing and GDS
+# Each level is routed from its placed database in build/route/LEVEL, which
 # then holds LEVEL.def, LEVEL.gds, the stage summaries and a picture. A stage
 # is redone with pnr-route-from-LEVEL FROM=STAGE and then this target again.
-route: $(addprefix route-,$(PARTITIONS))
+route: $(addprefix route-,$(LEVELS))
 
-$(addprefix route-,$(PARTITIONS)): route-%:
+route-dma_top: place-dma_top
+$(foreach partition,$(PARTITIONS),$(eval route-$(partition): $(call pnr_results,$(partition))/3_place.odb))
+
+$(addprefix route-,$(LEVELS)): route-%:
 	$(MAKE) --no-print-directory pnr-route-$*
 	$(MAKE) --no-print-directory pnr-route-report-$* STAGE=6_final
 	$(MAKE) --no-print-directory route-picture-$*
 
-$(addprefix route-picture-,$(PARTITIONS)): route-picture-%:
+$(addprefix route-picture-,$(LEVELS)): route-picture-%:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/route/$*/$*.def \
 	  IMAGE_FILE=build/route/$*/$*.route.png openroad -gui -exit flow/picture.tcl
+
+# IR-drop feed points of the top, from the bump pattern over its routed grid
+signoff/dma_top.bumps.toml: build/route/dma_top/dma_top.def scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $< $@
+
+# Sign-off of every level from the sources: the partitions first, then the top
+# on their hand-off views, then the project's own checks on the final netlists.
+# Every step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_OWN_CHECKS := scan-shift four-state flat-timing
+
+signoff: route signoff/dma_top.bumps.toml
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Pictures from the placed DEF
 pictures: $(addprefix picture-,$(LEVELS))
@@ -86,7 +117,7 @@ floorplan-check-cases:
 # checks, equivalence of that netlist, and the early constraint checks.
 ci: ci-signoff ci-place ci-equiv ci-early
 
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 ci-signoff:
 	@mkdir -p build/ci
@@ -111,6 +142,19 @@ ci-early: ci-place synth-dma_frontend synth-dma_top
 doc/images/dma_top_place.png: build/pnr/dma_top/dma_top.place.png
 	convert $< -resize 800x $@
 
-# Pictures of the routed partitions for the run records
-runs/images/%_route.png: build/route/%/%.route.png
-	convert $< -resize 400x -colors 32 PNG8:$@
+# Pictures of the routed levels and congestion maps for the run records
+define run_images
+runs/images/$(1)_route.png: build/route/$(1)/$(1).route.png
+	convert $$< -resize $(if $(filter dma_top,$(1)),800x,400x) -colors 32 PNG8:$$@
+runs/images/$(1)_congestion.png: build/pnr/$(1)/$(1).congestion.png
+	convert $$< -resize 800x -colors 64 PNG8:$$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call run_images,$(level))))
+
+# Congestion map of a placed level, from a global route of its DEF
+$(addprefix congestion-map-,$(LEVELS)): congestion-map-%:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/pnr/$*/$*.place.def \
+	  MAX_ROUTING_LAYER=$(if $(filter dma_top,$*),M7,M6) \
+	  REPORT_FILE=build/pnr/$*/congestion_map.rpt IMAGE_FILE=build/pnr/$*/$*.congestion.png \
+	  openroad -gui -exit flow/congestion_map.tcl
+

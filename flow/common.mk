@@ -10,6 +10,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+# The typical corner serves only the hand-off views that power analysis reads
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(or $(MACRO_TYP_LIBS),$(MACRO_SLOW_LIBS))
 export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
 
 # Synthesis result and constraints of the project's own synthesis

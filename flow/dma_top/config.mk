@@ -11,6 +11,8 @@ export MACRO_SLOW_LIBS = $(PARTITION_VIEWS)/dma_engine/dma_engine_slow.lib \
                          $(PARTITION_VIEWS)/dma_frontend/dma_frontend_slow.lib
 export MACRO_FAST_LIBS = $(PARTITION_VIEWS)/dma_engine/dma_engine_fast.lib \
                          $(PARTITION_VIEWS)/dma_frontend/dma_frontend_fast.lib
+export MACRO_TYP_LIBS  = $(PARTITION_VIEWS)/dma_engine/dma_engine_typ.lib \
+                         $(PARTITION_VIEWS)/dma_frontend/dma_frontend_typ.lib
 export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/dma_engine/dma_engine.gds \
                          $(PARTITION_VIEWS)/dma_frontend/dma_frontend.gds
 
