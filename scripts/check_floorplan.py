@@ -42,6 +42,7 @@ TARGETS = {
         "reserved_share": 1.0 / 3.0,
         "pin_sides": [
             (r"mesh_", "bottom"),
+            (r"scan_(in|out)\[1?\d\]$", "bottom"),
             (r"(sub_|reg_|clk$|rst_n$|regclk$|regrst_n$|scan_)", "left"),
             (r".*", "any"),
         ],
