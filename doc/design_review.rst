@@ -86,7 +86,8 @@ runs of the top-level testbench (``test=NAME``), and the other entries are flow 
      - serious
      - Batch descriptors return over the read-completion broadcast in a lent cycle, which removes
        that bus. The strip is planned at 65 um and confirmed by the first global route.
-     - first global route of the top
+     - first global route of the top, which set the strip at 105 um; 8 tracks of overflow left
+       after the write merge chains (``runs/07_top_route.rst``)
    * - R10
      - Six front-end SRAMs of 33.25 x 46.8 um, all pins on one 46.8 um edge, could not stand
        along two edges of a 122 um core with their pins facing the logic. Only three fitted.
@@ -125,13 +126,14 @@ runs of the top-level testbench (``test=NAME``), and the other entries are flow 
        vertical tracks.
      - moderate
      - Write masks tied high, since writes are always whole lines, which leaves 288 wires.
-     - engine global route
+     - engine global route: 243 tracks of overflow with 6 um channels, none after detailed
+       routing, congestion map in ``runs/08_signoff.rst``
    * - R16
      - Hold into the SRAM inputs at FF needs about 63 ps against about 40 ps of clock-to-output,
        on each pin (estimate from the typical-only SRAM model).
      - moderate
      - A hold buffer on each SRAM input, counted in the outlines.
-     - partition hold at FF in sign-off
+     - partition hold at FF in sign-off: engine +14.0 ps, front end +15.2 ps
    * - R17
      - The top's spares, 2% of its cells or about 34 um², could not cover a 620 x 55 um strip at
        20 um with partition-sized clusters, which needed about 83 um².

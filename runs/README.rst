@@ -18,14 +18,25 @@ placement (5c2fbde)            dma_frontend   placement     +39.9     0        -
 placement (5c2fbde)            dma_top        placement     +66.1     0        -10.6     -          -     3,649
 route (14ec2a9)                dma_engine     GDS, sign-off +3.6      0        +13.5     5          0     6,841
 route (14ec2a9, first layout)  dma_frontend   GDS, sign-off +23.2     0        +10.3     2          4     3,432
+closure (f61db75)              dma_engine     GDS, sign-off +3.0      0        +14.0     5          0     6,799
+closure (f61db75)              dma_frontend   GDS, sign-off +10.3     0        +15.2     3          0     3,379
+first routes (e9fbb6b)         dma_top        GDS, sign-off +22.9     0        +15.0     23         0     4,703
 ============================== ============== ============= ========= ======== ========= ========== ===== ==========
 
 Area is the standard-cell area without macros. Hold at placement is with ideal clocks and before
 hold repair. For the routes, slack is the sign-off command's own at every corner and overflow is
 what was left when detailed routing started.
 
+``signoff.csv`` holds the main figures of each level's recorded sign-off run. The sign-off command
+writes it (``signoff run signoff/LEVEL.toml --record``), and later runs must stay within 2% of it.
+
 - ``01_first_synthesis.rst``: cell counts against the plan, and the engine's datapath width
 - ``02_first_bench.rst``: the testbench's first runs on the integrated RTL and the fixes
 - ``03_first_placement.rst``: floorplans, placement and the first global routes
 - ``04_mutants.rst``: mutants at every level, the checks added for the survivors, and those left
 - ``05_first_route.rst``: clock trees, routing, GDS and the first full sign-off runs of the partitions
+- ``06_partition_closure.rst``: the front end's SRAM stacks, the electrical ECO and the hand-off views
+- ``07_top_route.rst``: the top's strip and congestion, its four first routes and the RTL changes
+  they called for
+- ``08_signoff.rst``: full sign-off of every level, flat timing, the scan and four-state runs,
+  and RTL freeze with the outlines

@@ -24,13 +24,13 @@ reason = "scan chains are stitched by location after global placement"
 [[macro]]
 name = "dma_engine"
 lef = "build/handoff/dma_engine/dma_engine.lef"
-gds = "build/handoff/dma_engine/dma_engine.gds"
+gds = "build/route/dma_engine/dma_engine.gds"
 lib = { slow = "build/handoff/dma_engine/dma_engine_slow.lib", fast = "build/handoff/dma_engine/dma_engine_fast.lib", typical = "build/handoff/dma_engine/dma_engine_typ.lib" }
 
 [[macro]]
 name = "dma_frontend"
 lef = "build/handoff/dma_frontend/dma_frontend.lef"
-gds = "build/handoff/dma_frontend/dma_frontend.gds"
+gds = "build/route/dma_frontend/dma_frontend.gds"
 lib = { slow = "build/handoff/dma_frontend/dma_frontend_slow.lib", fast = "build/handoff/dma_frontend/dma_frontend_fast.lib", typical = "build/handoff/dma_frontend/dma_frontend_typ.lib" }
 
 [[macro]]
