@@ -59,6 +59,15 @@ partition's current into one node at its centre instead of spreading it over the
 M6 supply pins, which makes the worst point worse than it would be. Both entries stand in
 ``signoff/pending``, and the top has no row in ``signoff.csv`` yet.
 
+One trial, outside the repository, gave M8 and M9 straps of 2 um (the widest that pdngen takes on
+these layers) at a 5.4 um pitch, four times the metal. The top was placed and routed again on it
+and fed at the 1,386 and 1,419 points that the bumps then covered. The drop fell to 4.39% (VDD)
+and 4.92% (VSS), still at the centre of ``u_engine2``, while the router left 329 violations and
+setup came out at -29.1 ps in the flow's report. So the mesh is a large part of the drop but not
+all of it, and a denser mesh costs the top's M7 routing. The next step is to find where the rest
+of the drop sits (the M7 straps and via stacks into the partitions, and the single node of the
+command's model) before the grid is changed.
+
 RTL freeze
 ----------
 
@@ -170,8 +179,8 @@ engine only.
 What is open
 ------------
 
-- The top's static drop with the partitions' power, 13.8% and 14.5% against 2% (above). The mesh
-  needs denser M8 and M9 straps; pdngen allows at most 2 um on these layers.
+- The top's static drop with the partitions' power, 13.8% and 14.5% against 2% (above). A trial
+  with four times the M8 and M9 metal still gave 4.4% and 4.9%.
 - Global routing did not end at zero overflow before detailed routing: 23 tracks at the top, 5 in
   the engine and 3 in the front end over the router's adjusted capacity, each edge with free tracks
   left. Detailed routing ended with no violation at every level.
