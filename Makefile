@@ -138,16 +138,12 @@ ci-early: ci-place synth-dma_frontend synth-dma_top
 	signoff run signoff/dma_frontend.toml --early build/synth/dma_frontend/netlist.v --out build/ci/dma_frontend.early
 	signoff run signoff/dma_top.toml --early build/synth/dma_top/netlist.v --out build/ci/dma_top.early
 
-# The README's layout picture, made from the top's placed DEF
-doc/images/dma_top_place.png: build/pnr/dma_top/dma_top.place.png
-	convert $< -resize 800x $@
-
 # Pictures of the routed levels and congestion maps for the run records
 define run_images
 runs/images/$(1)_route.png: build/route/$(1)/$(1).route.png
 	convert $$< -resize $(if $(filter dma_top,$(1)),800x,400x) -colors 32 PNG8:$$@
 runs/images/$(1)_congestion.png: build/pnr/$(1)/$(1).congestion.png
-	convert $$< -resize 800x -colors 64 PNG8:$$@
+	convert $$< -resize $(if $(filter dma_top,$(1)),800x,400x) -colors 64 PNG8:$$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call run_images,$(level))))
 
