@@ -626,7 +626,7 @@ internal beats into staging, passes a register halfway to the west edge, one cyc
 engines' copy. Neither changes the order of anything that the front end sees, and the front end's
 slot credits count the dispatch as before. In the first routed top these paths missed 833 ps by up
 to 220 ps (about 500 um from the front end to ``u_engine3``) and 284 ps (about 300 um from the
-read-completion register to the front end).
+read-completion register to the front end), as ``runs/07_top_route.rst`` records.
 
 Sizes
 -----

@@ -132,6 +132,16 @@ sign-off command on single paths inside the engine (``issue_line_a[49]`` setup 4
 OpenSTA agreed within 1 ps on every border but the partition outputs to the top's ports (178.7 ps
 against 133.4 ps).
 
+Floorplan checks and synthesis
+------------------------------
+
+``scripts/check_floorplan.py`` passed on the placements that the routes above came from: spares
+are 2.06% of cell area in the engine (60 clusters), 2.03% in the front end (29) and 1.93% in the
+top (75), every flop lies within 20 um of a cluster, and 32.7% of the top's M7 tracks are kept for
+the mesh in 57 stripes. The synthesized netlists that these layouts were built from have 34,491
+cells in the engine (12.6% SLVT), 16,922 in the front end (3.5%) and 14,985 in the top (0.3%),
+from the synthesis logs of the frozen RTL.
+
 Congestion of the engine's SRAM channels (review R15)
 -----------------------------------------------------
 
