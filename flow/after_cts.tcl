@@ -136,6 +136,41 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered $port_buffers ports"
 
+# A port buffer far from its pin leaves a long net between them, which the
+# dont_touch below would keep from repair. PORT_BUFFER_REACH (um) moves each
+# buffer that lies further from its pin than that to the pin, where the
+# legalization below places it; the wire to the logic is then on the
+# buffer's other side, where repair may still buffer it.
+if { [env_var_exists_and_non_empty PORT_BUFFER_REACH] } {
+  set reach [expr { $::env(PORT_BUFFER_REACH) * $dbu }]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getSigType] != "SIGNAL" || $net == "NULL" || [$net getSigType] == "CLOCK"
+         || [$bterm getName] == "scan_en" } {
+      continue
+    }
+    set terms [$net getITerms]
+    if { [llength $terms] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $terms 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    set buffer [[lindex $terms 0] getInst]
+    set box [$bterm getBBox]
+    set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lassign [$buffer getLocation] x y
+    if { abs($x - $pin_x) + abs($y - $pin_y) <= $reach } {
+      continue
+    }
+    set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+    set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+    $buffer setLocation $x $y
+    incr moved
+  }
+  puts "Port buffers moved to their pins: $moved"
+}
+
 # Setup repair removes buffers on failing paths, and it took the port buffers
 # of eleven front-end inputs, which the electrical ECO then put back. The net
 # between each switching port and its buffer is marked dont_touch, which keeps

@@ -293,6 +293,12 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
         # beside it that drives the whole net instead
         if { $new == "" } {
           set iterm [$inst findITerm [lindex [split $driver_name /] end]]
+          # A port's net is kept whole (dont_touch from the tree stage on), so
+          # its buffer, at its largest, is left to the check after routing
+          if { [[$iterm getNet] isDoNotTouch] } {
+            utl::warn FLW 937 "[$inst getName] drives the kept net [[$iterm getNet] getName] at its largest size."
+            continue
+          }
           insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[$iterm getNet] getName] \
             -buffer_name eco_drive_buffer_${pass}_$drive_index -net_name eco_drive_net_${pass}_$drive_index
           set buffer ""
