@@ -80,22 +80,54 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_powe
 
 # Sign-off of every level from the sources: the partitions first, then the top
 # on their hand-off views, then the project's own checks on the final netlists.
-# Every step runs even when one before it fails, and the target fails if any did.
 # B0 is the respin of the routed A0 top, with its own configuration and the
 # same scripts on its layout, and the XOR of its GDS against A0's.
+# The layouts are built first, one step at a time. The sign-off runs and the
+# checks then go side by side, SIGNOFF_PARALLEL at once with SIGNOFF_JOBS cores
+# a run: the two partitions, then the top and B0, which read the partitions'
+# runs. Every step runs even when one before it fails; its output goes to
+# build/signoff_status/NAME.log and its exit code to NAME.rc, and the target
+# fails if any step did. Call it without -j: the build inside is sequential.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, after
+# a change that moves them; without it each run's record check holds them.
 SIGNOFF_CONFIGS    := $(LEVELS) dma_top_b0
 SIGNOFF_OWN_CHECKS := scan-shift four-state flat-timing \
 	scan-shift-dma_top_b0 four-state-dma_top_b0 flat-timing-b0 gds-xor
+SIGNOFF_JOBS       ?= 6
+SIGNOFF_PARALLEL   ?= 3
+SIGNOFF_FLAGS      ?=
+SIGNOFF_STATUS     := build/signoff_status
 
-signoff: route pnr-route-b0 synth-dma_top_b0 signoff/dma_top.bumps.toml $(SRAM_VIEWS)
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml || status=1; \
+.PHONY: signoff signoff-build signoff-steps $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) \
+	$(addprefix signoff-check-,$(SIGNOFF_OWN_CHECKS))
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j1 signoff-build > $(SIGNOFF_STATUS)/build.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/build.rc; tail -n 3 $(SIGNOFF_STATUS)/build.log
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) signoff-steps
+	@status=0; for rc in $(SIGNOFF_STATUS)/*.rc; do \
+	  printf '%-28s exit %s\n' "$$(basename $$rc .rc)" "$$(cat $$rc)"; \
+	  test "$$(cat $$rc)" = 0 || status=1; \
 	done; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+	for name in build $(SIGNOFF_CONFIGS) $(SIGNOFF_OWN_CHECKS); do \
+	  test -s $(SIGNOFF_STATUS)/$$name.rc || { echo "$$name: no exit code"; status=1; }; \
+	done; exit $$status
+
+signoff-build: route pnr-route-b0 synth-dma_top_b0 signoff/dma_top.bumps.toml $(SRAM_VIEWS)
+
+signoff-steps: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-check-,$(SIGNOFF_OWN_CHECKS))
+
+# The top's check of its levels reads each partition's own run
+signoff-run-dma_top signoff-run-dma_top_b0: signoff-run-dma_engine signoff-run-dma_frontend
+
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/$*.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/$*.rc; tail -n 2 $(SIGNOFF_STATUS)/$*.log
+
+$(addprefix signoff-check-,$(SIGNOFF_OWN_CHECKS)): signoff-check-%:
+	@$(MAKE) --no-print-directory -j1 $* > $(SIGNOFF_STATUS)/$*.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/$*.rc; echo "$*: exit $$(cat $(SIGNOFF_STATUS)/$*.rc)"
 
 # Pictures from the placed DEF
 pictures: $(addprefix picture-,$(LEVELS))
