@@ -486,9 +486,12 @@ While ``CONTROL`` bit 1 is clear, the hint is that of A0, the descriptor's Cache
 data writes and 1 on completion records. While it is set, every write leaves the port with
 ``mesh_wrreq_hint`` at 0, data writes and completion records alike.
 
-The bit acts on a write as it enters the port's output stage. A write that the port already
-offers when the bit changes, because ``mesh_wrreq_ready`` has held it there, keeps the hint it
-had. So every write of a descriptor that moves after the requester has seen ``reg_ack`` for the
+The bit reaches the write port through one register stage, so it acts from the second cycle
+after the ``CONTROL`` write, on a write as it enters the port's output stage. A write that enters
+in the cycle between keeps the old setting, and a write that the port already offers when the bit
+changes, because ``mesh_wrreq_ready`` has held it there, keeps the hint it had. The register
+port acknowledges the write many cycles later (``reg_ack`` crosses back into ``regclk``), so every
+write of a descriptor that moves after the requester has seen ``reg_ack`` for the
 ``CONTROL`` write follows the new setting, as the rule for register writes above says, while a
 descriptor that is running at the time may have writes with either hint.
 

@@ -620,7 +620,11 @@ the west edge, so the submission pins reach its west-edge pins with a short top 
       west: submission, register, clocks      south: mesh pins under engine1 and engine2
 
 The mesh pins sit under ``u_engine1`` and ``u_engine2``, and the register block, the completion
-writer and the final write merge sit between them in the strip. We merge the buses on the way
+writer and the final write merge sit between them in the strip. In the layout the register block
+stands at the west end of the strip instead (its registers' median at x = 59 um), beside the
+register port's pins and the front end, where the placer put it: a layout that held its registers
+between ``u_engine1`` and ``u_engine2`` was tried and not kept (``runs/10_release.rst``). B0
+carries its new register bit across the strip through a register stage (section Revision B0). We merge the buses on the way
 there. Each engine's write beat, read request and completion event is gated by its registered
 grant or select next to its pins and ORed into one passing bus of each kind, so only one bus of
 each kind crosses any cut of the strip. Without that merge the cut just west of the final merge
@@ -961,7 +965,7 @@ keeps for them, so that each RTL change maps onto spare gates.
        spare cluster near the write arbiter.
    * - (b) hint off
      - ``CONTROL`` bit 1 becomes read/write, and while it is set ``mesh_wrreq_hint`` is 0 on all
-       writes, records included.
+       writes, records included, from the second cycle after the write that sets it.
      - The bit reads 0 in A0. Its write strobe and data bit exist as nets, the read-data multiplexer
        is an AND-OR per bit that a spare can join, and ``mesh_wrreq_hint`` passes through one gate
        before its output register. The new bit is a spare flop on an ungated leaf near the
@@ -1032,9 +1036,16 @@ Hint off
 
 The new register ``control_hint_off`` in the register block resets to 0 with the top's ``rst_n``,
 like the enable bit, and loads ``reg_wdata[1]`` on the kept strobe ``control_write``. It is read
-back as ``select_control & control_hint_off`` ORed into bit 1 of the read data. The write arbiter
-ANDs the kept net ``wrreq_hint_next`` with ``~control_hint_off`` at the D input of
-``mesh_wrreq_hint``. That net lies after the skid select and after the record's hint term, so
+back as ``select_control & control_hint_off`` ORed into bit 1 of the read data. A register stage
+in the top, ``control_hint_off_stage``, takes the bit on every clock, and the write arbiter ANDs
+the kept net ``wrreq_hint_next`` with ``~control_hint_off_stage`` at the D input of
+``mesh_wrreq_hint``. The stage needs no reset: reset holds the bit at 0, and the stage follows it
+one cycle later. It is there because the register block and the write port lie about 370 um
+apart in A0's strip (the register block at its west end, not between ``u_engine1`` and
+``u_engine2``), and the spare inverters that carry the bit are x1 cells: in the first B0 layout
+the bit took 930 ps at SS from its flop to the hint register, more than the 833 ps cycle. With
+the stage the hint follows a ``CONTROL`` write one cycle later than the bit's read-back does,
+which the register port cannot see, since its acknowledgement takes longer. That net lies after the skid select and after the record's hint term, so
 records and beats from the skid entry are covered. A beat already held in the output register
 when the bit changes keeps its hint.
 
@@ -1043,8 +1054,15 @@ Spare cells
 
 The A0 flops have only an inverted output, and in the A0 synthesis netlist an inverter also
 gives the true ``record_grant`` and ``record_pending_count[2]``, so both polarities are at hand.
-Where the routed netlist lacks one, one more inverter is needed. The scan flop's inverted output
-feeds the hint gate directly. The patches need these cells.
+The layout of B0 (``flow/b0_respin.tcl``) takes each gate from the free spare nearest the point
+where it is needed, so that the x1 spares drive short wires. An engine request is driven by an
+AND gate in the routed A0 netlist, and it is masked at that gate's input with the most setup slack
+(191 to 267 ps at placement estimates), not at its output, so that the path from
+``mesh_wrreq_ready`` through the request keeps its A0 wires and delay. The masked input ``s``
+becomes ``s & (~record_pending_count[2] | record_grant)``, the inverse of an AOI22, whose inputs
+come straight from the two registers. The pointer's update comes from an AOI gate, which no single
+input can mask, so its loads move to a NAND2 and an inverter beside it. These are the cells of the
+layout, from the respin's log.
 
 .. list-table::
    :header-rows: 1
@@ -1053,26 +1071,32 @@ feeds the hint gate directly. The patches need these cells.
      - Cells
    * - ``~record_forced``, from ``record_pending_count[2]`` and the inverted ``record_grant``
      - 1 NAND2
-   * - four engine requests and ``write_pointer_update``, each ANDed with ``~record_forced``
-     - 5 NAND2, 5 INV
+   * - ``write_pointer_update & ~record_forced``, which takes the update's loads
+     - 1 NAND2, 1 INV
+   * - four engine requests, each masked at an input of its AND gate
+     - 4 AOI22, 4 inverters
    * - ``control_hint_off``
      - 1 SDFHx1
    * - its next state, ``control_write ? reg_wdata[1] : control_hint_off & rst_n``
-     - 1 NOR2, 1 AOI22, 2 INV
+     - 1 NOR2, 1 AOI22, 1 INV
    * - read-back into bit 1 of the read data
-     - 1 AOI22, 1 INV
-   * - ``wrreq_hint_next & ~control_hint_off``
+     - 2 NAND2, 2 inverters
+   * - ``control_hint_off_stage``, about halfway along the strip
+     - 1 SDFHx1
+   * - the bit to the stage, and the stage's output to the hint gate
+     - 4 and 4 inverters
+   * - ``wrreq_hint_next & ~control_hint_off_stage``
      - 1 NAND2, 1 INV
    * - total
-     - 19 gates (7 NAND2, 1 NOR2, 2 AOI22, 9 INV) and one SDFHx1, no clock gate
+     - 28 gates (5 NAND2, 5 AOI22, 1 NOR2 and 17 inverters, of which 3 are NOR2 with one input
+       tied low) and two SDFHx1, no clock gate
 
-A cluster holds one gate of each kind, but a NAND2, NOR2 or AOI22 with its inputs joined serves
-as an inverter, and an AOI22 with one pair tied low as a NAND2. The 13 gates at the write
-arbiter then fit in four clusters, and the flop and its 6 gates in two clusters near the register
-block. The spare clusters there are kept for these changes. The new flop needs no clock gate, so
-it can stay on the spare's ungated leaf (design review, R19). Its output runs along the strip to
-the port's hint register. It changes only on a register write but is timed as a one-cycle path,
-so a long route may take a spare inverter pair as a repeater.
+A cluster holds one gate of each kind, and a NOR2 with one input tied low serves as an inverter,
+an AOI22 with one pair tied low as a NAND2. The 11 gates at the write arbiter come from four
+clusters, the flop and its 7 gates from two near the register block, the stage from one halfway,
+the hint gate from one at the port, and the 8 inverters that carry the bit from clusters along
+the strip, each driving at most 60 um of wire. Neither flop needs a clock gate, so both stay on
+their spares' ungated leaves (design review, R19), and each keeps its place in its scan chain.
 
 What stays as in A0
 -------------------

@@ -1,6 +1,7 @@
 # B0 metal-only respin on the routed A0 top
-# Spare gates near the write arbiter and a spare flop near the register block
-# take the two B0 changes. No cell is added, moved, resized or removed: only
+# Spare gates near the write arbiter, a spare flop near the register block and
+# one halfway to the write port, and spare inverters that carry the register's
+# bit between them take the two B0 changes. No cell is added, moved, resized or removed: only
 # the connections of spare cells and of the loads that they take over change,
 # and only those nets are routed again, on M2 and above.
 
@@ -61,90 +62,63 @@ proc mark_changed { args } {
   }
 }
 
+# Spare gates
+# A cluster is the cells named spare_N_*, with its tie net spare_N_tie_low.
+# Each gate offers its functions: a NAND2, or an AOI22 with its B pair left
+# tied low, serves as a NAND2; an INV, or a NOR2 with B left tied low, as an
+# inverter; the NOR2 also as itself. Every gate is taken where it is needed,
+# the nearest free one to that point, so that the new wires stay short: the
+# spares are x1 cells and cannot be resized.
+set free_gates {}
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_(\d+)_(\w+?)x\d+_\d+$} [$inst getName] -> index kind] } {
+    lappend free_gates [list $kind $inst]
+  }
+}
+
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Spare clusters
-# A cluster is the cells named spare_N_*, with its tie net spare_N_tie_low.
-# Each gate offers its functions: a NAND2, or an AOI22 with its B pair left
-# tied low, serves as a NAND2; an INV, or a NOR2 with B left tied low, as an
-# inverter; the NOR2 also as itself.
-set clusters [dict create]
-foreach inst [$block getInsts] {
-  if { [regexp {^spare_(\d+)_(\w+?)x\d+_\d+$} [$inst getName] -> index kind] } {
-    dict lappend clusters $index [list $kind $inst]
-  }
-}
-
-proc cluster_centre { index } {
-  set xs {}
-  set ys {}
-  foreach member [dict get $::clusters $index] {
-    lassign [centre [lindex $member 1]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
-}
-
+# Manhattan distance in um, the length that a wire between them takes at least
 proc distance { a b } {
-  return [expr { hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  return [expr { (abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) \
+    / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# Clusters by distance from a point, each taken once
-set used_clusters {}
-proc nearest_clusters { point count { with_flop 0 } } {
-  set ranked {}
-  dict for {index members} $::clusters {
-    if { [lsearch -exact $::used_clusters $index] >= 0 } {
-      continue
-    }
-    lappend ranked [list $index [distance $point [cluster_centre $index]]]
-  }
-  set chosen {}
-  foreach entry [lsort -real -index 1 $ranked] {
-    lappend chosen [lindex $entry 0]
-    lappend ::used_clusters [lindex $entry 0]
-    puts [format "Spare cluster %s, %.1f um from the target" [lindex $entry 0] [lindex $entry 1]]
-    if { [llength $chosen] == $count } {
-      break
-    }
-  }
-  return $chosen
-}
+# Kinds that serve a function, each with the extra distance in um at which it
+# is taken over the function's own cell: an AOI22 or a NOR2 in place of a
+# NAND2 or an inverter has more input load and a slower output.
+set serving [dict create \
+  nand {nand2 0 aoi22 8} \
+  inv {inv 0 nor2 8} \
+  nor {nor2 0} \
+  aoi22 {aoi22 0} \
+  flop {sdfh 0}]
 
-# Free gates of the chosen clusters, by the function they can serve
-proc gate_pool { indices } {
-  set pool [dict create nand {} inv {} nor {} flop {}]
-  foreach index $indices {
-    foreach member [dict get $::clusters $index] {
-      lassign $member kind inst
-      switch -- $kind {
-        nand2 { dict lappend pool nand $inst }
-        aoi22 { dict lappend pool nand $inst }
-        inv { dict lappend pool inv $inst }
-        nor2 { dict lappend pool nor $inst }
-        sdfh { dict lappend pool flop $inst }
+proc take_near { function point } {
+  set best ""
+  set best_cost 0
+  set best_index -1
+  set index 0
+  foreach entry $::free_gates {
+    lassign $entry kind inst
+    if { [dict exists [dict get $::serving $function] $kind] } {
+      set cost [expr { [distance $point [centre $inst]] + [dict get $::serving $function $kind] }]
+      if { $best == "" || $cost < $best_cost } {
+        set best $inst
+        set best_cost $cost
+        set best_index $index
       }
     }
+    incr index
   }
-  return $pool
-}
-
-proc take { pool_name function } {
-  upvar $pool_name pool
-  set candidates [dict get $pool $function]
-  if { [llength $candidates] == 0 && $function == "inv" } {
-    set function nor
-    set candidates [dict get $pool nor]
-  }
-  if { [llength $candidates] == 0 } {
+  if { $best == "" } {
     utl::error FLW 944 "No free spare gate for a $function."
   }
-  dict set pool $function [lrange $candidates 1 end]
-  return [lindex $candidates 0]
+  set ::free_gates [lreplace $::free_gates $best_index $best_index]
+  return $best
 }
 
 # Connect a spare's pin, moving it off its tie net. Spare gates are held
@@ -181,9 +155,10 @@ proc input_pins { inst } {
   }
 }
 
-proc gate { pool_name function inputs name } {
-  upvar $pool_name pool
-  set inst [take pool $function]
+# A spare gate of a function, taken nearest to a point, with its inputs joined
+# and its output on a new net
+proc gate { function point inputs name } {
+  set inst [take_near $function $point]
   set output [new_net $name]
   foreach pin [input_pins $inst] net $inputs {
     if { $net != "" } {
@@ -194,7 +169,8 @@ proc gate { pool_name function inputs name } {
   $inst setDoNotTouch 0
   [lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0] connect $output
   $inst setDoNotTouch $held
-  puts [format "  %-22s %s (%s)" $name [$inst getName] [[$inst getMaster] getName]]
+  puts [format "  %-24s %s (%s), %.1f um from its point" $name [$inst getName] [[$inst getMaster] getName] \
+    [distance $point [centre $inst]]]
   return $output
 }
 
@@ -222,18 +198,92 @@ proc driver_of { net } {
   return "NULL"
 }
 
+# The copy of a net, through the buffers that it drives, whose driver lies
+# nearest a point. A reset reaches its loads through a buffer tree, and a
+# spare input taken from the nearest branch adds the least wire to it.
+proc nearest_copy { net point } {
+  set best $net
+  set best_distance [distance $point [centre [driver_of $net]]]
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+        set copy [output_net $inst]
+        lappend queue $copy
+        set here [distance $point [centre $inst]]
+        if { $here < $best_distance } {
+          set best $copy
+          set best_distance $here
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # The incremental global route starts ahead of the edits, so that it sees
 # every new and changed net. M1 keeps only cell pins and rails.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# Timing of the A0 layout ranks the inputs of the gates that the respin may
+# mask; placement-based wire estimates serve for that ranking.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup slack in ps that an input must have to take a mask of two spare gates
+set mask_slack 150
+
+# The input of an AND gate with the most setup slack, if it has mask_slack.
+# ANDing any one input of an AND with a signal ANDs its output with it.
+proc maskable_input { net } {
+  set driver [driver_of $net]
+  if { $driver == "NULL" || ![regexp {^AND\d} [[$driver getMaster] getName]] } {
+    return ""
+  }
+  set best ""
+  set best_slack 0
+  foreach iterm [$driver getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} "[$driver getName]/[[$iterm getMTerm] getName]"]]
+    set slack [get_property $pin slack_max]
+    if { ![string is double -strict $slack] } {
+      continue
+    }
+    if { $best == "" || $slack > $best_slack } {
+      set best $iterm
+      set best_slack $slack
+    }
+  }
+  if { $best == "" || $best_slack < $::mask_slack } {
+    return ""
+  }
+  puts [format "  %s: input %s of %s has %.1f ps" [$net getName] [[$best getMTerm] getName] [$driver getName] $best_slack]
+  return $best
+}
+
 # Change (a): record priority
-# ~force = NAND(four records pending, ~record_grant). Each engine request and
-# the pointer's update are ANDed with it by a NAND and an inverter.
+# forced = four records pending & ~record_grant, and each engine request and
+# the pointer's update are ANDed with ~forced = ~count | record_grant.
+# A request that an AND gate drives takes the mask at that gate's input with
+# the most slack, so that the AND's output and the arbiter's path from the
+# port's ready input keep their A0 wires and delay. There the masked input is
+# s & (~count | grant), the inverse of AOI22(s, ~count, s, grant): an AOI22 and
+# an inverter, two gates from the count and grant registers to the AND.
+# The pointer's update comes from an AOI, which no single input can mask: its
+# loads move to a masked copy, NAND(update, ~forced) and an inverter, made from
+# the spares nearest its driver, with ~forced = NAND(count, ~grant) beside it.
+# It takes its gates first.
 set count_flop [find_flop {u_completion_writer.record_pending_count[2]}]
 set grant_flop [find_flop u_write_arbiter.record_grant]
-set count_high [inverted_net [[$count_flop findITerm QN] getNet]]
+set count_low [[$count_flop findITerm QN] getNet]
+set count_high [inverted_net $count_low]
 set grant_low [[$grant_flop findITerm QN] getNet]
+set grant_high [inverted_net $grant_low]
 
 set requests {}
 foreach engine {0 1 2 3} {
@@ -241,34 +291,57 @@ foreach engine {0 1 2 3} {
 }
 set update [find_net u_write_arbiter.write_pointer_update]
 
-set loads {}
-foreach net [concat $requests [list $update]] {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads [centre [$iterm getInst]]
-    }
+puts "Record priority"
+set mask_nands {}
+set mask_points {}
+foreach net [concat [list $update] $requests] name {pointer_update engine0_request engine1_request engine2_request engine3_request} {
+  set input [maskable_input $net]
+  if { $input != "" } {
+    set point [centre [$input getInst]]
+    set source [$input getNet]
+    set aoi [take_near aoi22 $point]
+    set masked_n [new_net b0_${name}_n]
+    join_pin $aoi A1 $source
+    join_pin $aoi A2 $count_low
+    join_pin $aoi B1 $source
+    join_pin $aoi B2 $grant_high
+    set held [$aoi isDoNotTouch]
+    $aoi setDoNotTouch 0
+    [$aoi findITerm Y] connect $masked_n
+    $aoi setDoNotTouch $held
+    puts [format "  %-24s %s (AOI22), %.1f um from its point" b0_${name}_n [$aoi getName] \
+      [distance $point [centre $aoi]]]
+    set masked [gate inv $point [list $masked_n] b0_${name}]
+    join_pin [$input getInst] [[$input getMTerm] getName] $masked
+    puts "  [$net getName]: masked at [[$input getInst] getName]/[[$input getMTerm] getName]"
+  } else {
+    set point [centre [driver_of $net]]
+    set nand_out [gate nand $point [list $net ""] b0_${name}_n]
+    set masked [gate inv $point [list $nand_out] b0_${name}]
+    set moved [move_loads $net $masked [list [driver_of $nand_out]]]
+    puts "  [$net getName]: $moved loads moved to [$masked getName]"
+    lappend mask_nands [driver_of $nand_out]
+    lappend mask_points $point
   }
 }
-set arbiter_point [list [expr { [tcl::mathop::+ {*}[lmap point $loads { lindex $point 0 }]] / [llength $loads] }] \
-  [expr { [tcl::mathop::+ {*}[lmap point $loads { lindex $point 1 }]] / [llength $loads] }]]
-
-puts "Record priority"
-set pool [gate_pool [nearest_clusters $arbiter_point 3]]
-set not_forced [gate pool nand [list $count_high $grant_low] b0_record_not_forced]
-foreach net [concat $requests [list $update]] name {engine0_request engine1_request engine2_request engine3_request pointer_update} {
-  set nand_out [gate pool nand [list $net $not_forced] b0_${name}_n]
-  set masked [gate pool inv [list $nand_out] b0_${name}]
-  set moved [move_loads $net $masked [list [driver_of $nand_out]]]
-  puts "  [$net getName]: $moved loads moved to [$masked getName]"
+if { [llength $mask_nands] > 0 } {
+  set nands_point [list [expr { [tcl::mathop::+ {*}[lmap point $mask_points { lindex $point 0 }]] / [llength $mask_points] }] \
+    [expr { [tcl::mathop::+ {*}[lmap point $mask_points { lindex $point 1 }]] / [llength $mask_points] }]]
+  set not_forced [gate nand $nands_point [list $count_high $grant_low] b0_record_not_forced]
+  foreach inst $mask_nands {
+    join_pin $inst [lindex [input_pins $inst] 1] $not_forced
+  }
 }
 
 # Change (b): hint off
-# A spare flop holds CONTROL bit 1. It keeps its clock leaf and its place in
-# its scan chain; only its D input changes. The flop's QN is the bit's
-# complement, which the hint gate and the read-back take.
+# A spare flop near the register block holds CONTROL bit 1, and another, about
+# halfway to the write port, its register stage. Each keeps its clock leaf and
+# its place in its scan chain; only its D input changes and its QN gains loads.
+# The bit flop's QN is the bit's complement, which the next-state logic and
+# the read-back take; the stage's QN is the complement that the hint gate takes.
 set control_write [find_net u_register_block.control_write]
 set enable_flop [find_flop u_register_block.cfg_enable]
-set reset_high [inverted_net [[[find_flop u_reset_control.top_rst_n] findITerm QN] getNet]]
+set reset_net [inverted_net [[[find_flop u_reset_control.top_rst_n] findITerm QN] getNet]]
 set data_high [inverted_net [[[find_flop {u_register_bridge.request_data[1]}] findITerm QN] getNet]]
 
 # The register's decode of CONTROL is the one input of the write strobe's AND
@@ -299,31 +372,25 @@ if { $read_value == "" } {
 puts "CONTROL decode [$select_net getName], read value [$read_value getName]"
 
 puts "Hint off, register"
-set pool [gate_pool [nearest_clusters [centre $enable_flop] 2 1]]
-set flop [take pool flop]
+set flop [take_near flop [centre $enable_flop]]
+set flop_point [centre $flop]
 set bit_low [[$flop findITerm QN] getNet]
 if { $bit_low == "NULL" } {
   set bit_low [new_net b0_hint_off_n]
   [$flop findITerm QN] connect $bit_low
 }
 mark_changed $bit_low
-puts "  control_hint_off       [$flop getName]"
+puts [format "  %-24s %s, %.1f um from its point" control_hint_off [$flop getName] \
+  [distance [centre $enable_flop] $flop_point]]
 
-set keep_clear [gate pool nor [list $control_write $bit_low] b0_hint_off_keep]
+set keep_clear [gate nor $flop_point [list $control_write $bit_low] b0_hint_off_keep]
+set reset_high [nearest_copy $reset_net $flop_point]
+puts "  reset taken from [$reset_net getName] at [$reset_high getName]"
 
 # next = control_write & data | ~control_write & bit & reset. The strobe holds
 # only out of reset, so one AOI22 gives the complement, and an inverter the D
 # input.
-set aoi ""
-foreach inst [dict get $pool nand] {
-  if { [regexp {^AOI22} [[$inst getMaster] getName]] } {
-    set aoi $inst
-  }
-}
-if { $aoi == "" } {
-  utl::error FLW 949 "No free AOI22 near the register block."
-}
-dict set pool nand [lsearch -all -inline -not -exact [dict get $pool nand] $aoi]
+set aoi [take_near aoi22 $flop_point]
 set next_n [new_net b0_hint_off_next_n]
 join_pin $aoi A1 $control_write
 join_pin $aoi A2 $data_high
@@ -332,26 +399,123 @@ join_pin $aoi B2 $reset_high
 $aoi setDoNotTouch 0
 [$aoi findITerm Y] connect $next_n
 $aoi setDoNotTouch 1
-puts "  b0_hint_off_next_n     [$aoi getName] (AOI22)"
-set next [gate pool inv [list $next_n] b0_hint_off_next]
+puts [format "  %-24s %s (AOI22), %.1f um from its point" b0_hint_off_next_n [$aoi getName] \
+  [distance $flop_point [centre $aoi]]]
+set next [gate inv $flop_point [list $next_n] b0_hint_off_next]
 join_pin $flop D $next
 
 # Read-back: read value | select & bit, as NAND(~read value, NAND(select, bit))
 puts "Hint off, read-back"
-set bit_high [gate pool inv [list $bit_low] b0_hint_off]
-set term_n [gate pool nand [list $select_net $bit_high] b0_hint_off_read_n]
-set value_n [gate pool inv [list $read_value] b0_read_value_n]
-set read_value_b0 [gate pool nand [list $value_n $term_n] b0_read_value]
+set hold_point [centre $hold_mux]
+set bit_high [gate inv $flop_point [list $bit_low] b0_hint_off]
+set term_n [gate nand $hold_point [list $select_net $bit_high] b0_hint_off_read_n]
+set value_n [gate inv $hold_point [list $read_value] b0_read_value_n]
+set read_value_b0 [gate nand $hold_point [list $value_n $term_n] b0_read_value]
 set value_inv [driver_of $value_n]
 move_loads $read_value $read_value_b0 [list $value_inv]
 
-# The hint at the port register: hint & ~bit
+# The hint at the port register: hint & ~bit, the bit taken from the stage
+# below
 puts "Hint off, port"
 set hint_net [find_net u_write_arbiter.wrreq_hint_next]
-set pool [gate_pool [nearest_clusters [centre [driver_of $hint_net]] 1]]
-set hint_n [gate pool nand [list $hint_net $bit_low] b0_hint_n]
-set hint_b0 [gate pool inv [list $hint_n] b0_hint]
+set hint_point [centre [driver_of $hint_net]]
+set hint_n [gate nand $hint_point [list $hint_net ""] b0_hint_n]
+set hint_b0 [gate inv $hint_point [list $hint_n] b0_hint]
 move_loads $hint_net $hint_b0 [list [driver_of $hint_n]]
+
+# The bit reaches the port, about 370 um from the register block, through
+# one register stage (control_hint_off_stage of the B0 RTL), the spare flop
+# nearest the midway point. On each side of it, a chain of spare inverters
+# carries the bit: each drives at most repeater_reach um (Manhattan) of wire to
+# the next and comes nearer to the chain's end by at least repeater_progress
+# um. A flop's output is weak, so a chain that starts on one takes its first
+# inverter beside it. x1 inverters over the whole distance took 930 ps at SS,
+# more than the cycle.
+set repeater_reach 60
+set repeater_progress 15
+
+proc take_toward { point target closing } {
+  set best ""
+  set best_cost 0
+  set best_index -1
+  set index 0
+  set left [distance $point $target]
+  foreach entry $::free_gates {
+    lassign $entry kind inst
+    if { [dict exists [dict get $::serving inv] $kind] } {
+      set here [centre $inst]
+      set remaining [distance $here $target]
+      if { [distance $point $here] <= $::repeater_reach
+           && ($closing || $remaining <= $left - $::repeater_progress) } {
+        set cost [expr { $remaining + [dict get $::serving inv $kind] }]
+        if { $best == "" || $cost < $best_cost } {
+          set best $inst
+          set best_cost $cost
+          set best_index $index
+        }
+      }
+    }
+    incr index
+  }
+  if { $best == "" } {
+    utl::error FLW 950 "No free spare inverter within $::repeater_reach um on the way to [format {%.1f %.1f} \
+      [expr { [lindex $target 0] / 1000.0 }] [expr { [lindex $target 1] / 1000.0 }]]."
+  }
+  set ::free_gates [lreplace $::free_gates $best_index $best_index]
+  return $best
+}
+
+# The net carried from a point to a target by a chain of spare inverters, with
+# an even number of them, so that it keeps its polarity; first_beside takes the
+# first inverter nearest the start
+proc carry { net from target name first_beside } {
+  set point $from
+  set carried $net
+  set stages 0
+  while { $stages == 0 && $first_beside || [distance $point $target] > $::repeater_reach || $stages % 2 == 1 } {
+    if { $stages == 0 && $first_beside } {
+      set inst [take_near inv $point]
+    } else {
+      set inst [take_toward $point $target [expr { [distance $point $target] <= $::repeater_reach }]]
+    }
+    incr stages
+    set output [new_net ${name}_$stages]
+    join_pin $inst [lindex [input_pins $inst] 0] $carried
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    [lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0] connect $output
+    $inst setDoNotTouch $held
+    puts [format "  %-24s %s (%s), %.1f um from the last, %.1f um to go" [$output getName] [$inst getName] \
+      [[$inst getMaster] getName] [distance $point [centre $inst]] [distance [centre $inst] $target]]
+    set point [centre $inst]
+    set carried $output
+  }
+  puts "  [$net getName] carried through $stages spare inverters"
+  return $carried
+}
+
+set hint_gate [driver_of $hint_n]
+set target [centre $hint_gate]
+set midway [list [expr { ([lindex $flop_point 0] + [lindex $target 0]) / 2 }] \
+  [expr { ([lindex $flop_point 1] + [lindex $target 1]) / 2 }]]
+set stage [take_near flop $midway]
+set stage_point [centre $stage]
+puts [format "  %-24s %s, %.1f um from its point" control_hint_off_stage [$stage getName] \
+  [distance $midway $stage_point]]
+
+# To the stage's D input, the bit itself, from the read-back's inverter
+set to_stage [carry $bit_high [centre [driver_of $bit_high]] $stage_point b0_hint_off_a 0]
+join_pin $stage D $to_stage
+
+# From the stage's QN, the bit's complement, to the hint gate
+set stage_low [[$stage findITerm QN] getNet]
+if { $stage_low == "NULL" } {
+  set stage_low [new_net b0_hint_off_stage_n]
+  [$stage findITerm QN] connect $stage_low
+}
+mark_changed $stage_low
+set to_gate [carry $stage_low $stage_point $target b0_hint_off_b 1]
+join_pin $hint_gate [lindex [input_pins $hint_gate] 1] $to_gate
 
 # Routing
 # The changed nets lose their wires, tie nets included, and are routed again

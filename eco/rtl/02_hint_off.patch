@@ -1,13 +1,21 @@
 B0 change (b): CONTROL bit 1 turns the cache hint off
 
 CONTROL bit 1 becomes read/write, resets to 0 with rst_n like the enable bit and reads back at
-bit 1. While it is set, mesh_wrreq_hint is 0 on every write, completion records included.
+bit 1. While it is set, mesh_wrreq_hint is 0 on every write, completion records included, from
+the second cycle after the write that sets it: the bit reaches the write port through one
+register stage. A write that starts in the cycle after the CONTROL write may keep its hint, and
+the same holds when the bit is cleared. The register write itself takes longer than that to be
+acknowledged on the register port, so software sees the bit take effect with its write.
 
 The new register is u_register_block.control_hint_off, one flop, for the SDFHx1 of a spare
 cluster near the register block on an ungated clock leaf. SDFHx1 has only the inverted output,
-which feeds the hint gate as it is. The spare gates are four for the flop's next state
+which feeds the hint gate as it is. The register block lies at the west end of the strip and
+the write port under u_engine1 and u_engine2, about 370 um apart, and the spare inverters that
+carry the bit are x1 cells: in the first respin, a chain of them took 930 ps at SS, more than
+the 833 ps cycle. The stage control_hint_off_stage, the SDFHx1 of a spare cluster halfway, cuts
+the distance in two. The spare gates are four for the flop's next state
 (control_write ? reg_wdata[1] : control_hint_off & rst_n), two for the read-back and two for the
-hint, 8 in all.
+hint, 8 in all, and the inverters that carry the bit.
 
 Hunks
   dma_register_block.sv
@@ -16,9 +24,10 @@ Hunks
     3  control_hint_off resets to 0 and loads reg_wdata[1] on the kept strobe control_write
     4  read-back: select_control & control_hint_off is ORed into read_value[1]
   dma_top.sv
-    1  new net control_hint_off
-    2  control_hint_off into the write arbiter as hint_off
-    3  control_hint_off out of the register block
+    1  new nets control_hint_off and control_hint_off_stage
+    2  control_hint_off_stage into the write arbiter as hint_off
+    3  control_hint_off out of the register block, and the stage control_hint_off_stage, which
+       takes it on every clock and needs no reset: it follows the bit, which reset holds at 0
   dma_write_arbiter.sv
     1  a line on B0 in the header comment
     2  new input hint_off
@@ -70,23 +79,24 @@ Hunks
                 | ({32{select_retry_count}} & {16'b0, fe_retry_count});
 --- a/rtl/top/dma_top.sv
 +++ b/rtl/top/dma_top.sv
-@@ -148,6 +148,7 @@
+@@ -148,6 +148,8 @@
    // Registers
    logic              cfg_enable;
    logic [7:0]        cfg_wq_enable;
 +  logic              control_hint_off;
++  logic              control_hint_off_stage;
    logic [39:0]       fe_wq_occupancy;
    logic [15:0]       fe_retry_count;
    logic              request_level;
-@@ -484,6 +485,7 @@
+@@ -484,6 +486,7 @@
      .record_line(record_line),
      .record_grant(record_grant),
      .record_queue_full(record_queue_full),
-+    .hint_off(control_hint_off),
++    .hint_off(control_hint_off_stage),
      .lend_next(lend_next),
      .merged_data(merged_data),
      .merged_last(merged_last),
-@@ -554,7 +556,8 @@
+@@ -554,9 +557,17 @@
      .fe_wq_occupancy(fe_wq_occupancy),
      .fe_retry_count(fe_retry_count),
      .cfg_enable(cfg_enable),
@@ -95,7 +105,16 @@ Hunks
 +    .control_hint_off(control_hint_off)
    );
  
++  // The hint-off bit runs from the register block to the write port through one register stage,
++  // since the spare cells that carry it across the strip are too slow for it to arrive in the cycle
++  // that it is written. Writes that start in the cycle after a CONTROL write may keep their hint.
++  always_ff @(posedge clk) begin
++    control_hint_off_stage <= control_hint_off;
++  end
++
    dma_register_bridge u_register_bridge (
+     .regclk(regclk),
+     .regrst_n(regrst_n),
 --- a/rtl/top/dma_write_arbiter.sv
 +++ b/rtl/top/dma_write_arbiter.sv
 @@ -5,6 +5,7 @@
