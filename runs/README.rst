@@ -25,9 +25,16 @@ closure (71b7c14)              dma_engine     GDS, sign-off +11.2     0        +
 closure (71b7c14)              dma_frontend   GDS, sign-off +5.9      0        +13.3     7          0     3,372
 closure (71b7c14)              dma_top        GDS, sign-off +18.3     0        +12.5     2          0     5,287
 B0 respin (e4c42d0)            dma_top_b0     GDS, sign-off -53.7     -259.6   -         0 (ECO)    -     5,287
+B0 respin, second (trial)      dma_top_b0     GDS, tool     -154.7    -        -         0 (ECO)    0     5,287
+B0 respin, third (4de7306)     dma_top_b0     GDS, --only   +18.2     0        +12.5     0 (ECO)    0     5,287
+register block trial           dma_top        global route  -30.0     -38.7    -         281        -     -
+spares trial                   dma_engine     GDS, --only   -3.5      -3.5     +16.3     7          0     6,965
+spares trial                   dma_frontend   GDS, --only   +1.6      0        +13.6     5          0     3,434
 ============================== ============== ============= ========= ======== ========= ========== ===== ==========
 
-Area is the standard-cell area without macros. Hold at placement is with ideal clocks and before
+Area is the standard-cell area without macros. "tool" is the layout tool's timer on extracted
+wires, "--only" a sign-off run of the timing and electrical checks alone; the trials were made in
+the working tree and not kept (``10_release.rst``). Hold at placement is with ideal clocks and before
 hold repair. For the routes, slack is the sign-off command's own at every corner and overflow is
 what was left when detailed routing started.
 
@@ -46,3 +53,5 @@ writes it (``signoff run signoff/LEVEL.toml --record``), and later runs must sta
   and RTL freeze with the outlines
 - ``09_closure.rst``: the rebuilt layouts, the SRAMs' power, the top's grid by region and its
   timing repair on extracted wires, sign-off of every level, and the B0 respin
+- ``10_release.rst``: B0's second and third layouts, two trials on A0 that were not kept, the cause
+  of the flat session's slower engine paths, and the release run of ``make signoff``
