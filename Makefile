@@ -84,8 +84,8 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_powe
 # same scripts on its layout, and the XOR of its GDS against A0's.
 # The layouts are built first, one step at a time. The sign-off runs and the
 # checks then go side by side, SIGNOFF_PARALLEL at once with SIGNOFF_JOBS cores
-# a run: the two partitions, then the top and B0, which read the partitions'
-# runs. Every step runs even when one before it fails; its output goes to
+# a run: the two partitions, then the top and then B0, which read the
+# partitions' runs. Every step runs even when one before it fails; its output goes to
 # build/signoff_status/NAME.log and its exit code to NAME.rc, and the target
 # fails if any step did. Call it without -j: the build inside is sequential.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, after
@@ -118,8 +118,12 @@ signoff-build: route pnr-route-b0 synth-dma_top_b0 signoff/dma_top.bumps.toml $(
 
 signoff-steps: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-check-,$(SIGNOFF_OWN_CHECKS))
 
-# The top's check of its levels reads each partition's own run
+# The top's check of its levels reads each partition's own run. The top's and
+# B0's runs each hold 12 to 17 GB in the sign-off command's own process, and
+# side by side, with their layout checks, they ran out of the machine's 47 GB
+# (the kernel killed the top's run), so B0 runs after the top.
 signoff-run-dma_top signoff-run-dma_top_b0: signoff-run-dma_engine signoff-run-dma_frontend
+signoff-run-dma_top_b0: signoff-run-dma_top
 
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/$*.log 2>&1; \
