@@ -119,3 +119,31 @@ ir-map-cases:
 	    echo "ok   $$case rejected: $$expect"; \
 	  fi; \
 	done
+
+# Excerpts for the run records: the first lines of each level's reports and of
+# the XOR, into runs/reports, each headed with the file and the target that
+# wrote it. A missing report fails the target.
+EXCERPT_LINES ?= 40
+excerpt = { echo "\# Excerpt (first $(EXCERPT_LINES) lines) of $(1), written by make $(2)"; \
+	head -n $(EXCERPT_LINES) $(1); } > $(3)
+
+.PHONY: report-excerpts
+report-excerpts:
+	@status=0; for level in $(REPORT_LEVELS); do \
+	  for kind in timing ir spares; do \
+	    report=$(REPORT_DIR)/$$level/$$kind.txt; \
+	    if [ -s $$report ]; then \
+	      $(call excerpt,$$report,report-$$level,runs/reports/$${level}_$$kind.txt); \
+	    else echo "FAIL report-excerpts: $$report missing"; status=1; fi; \
+	  done; \
+	done; \
+	report=$(REPORT_DIR)/dma_top_b0/spares.txt; \
+	if grep -q '^# used spare' $$report 2>/dev/null; then \
+	  { echo "# Excerpt of $$report, written by make report-dma_top_b0: its figures, and from the used spares to the end"; \
+	    sed -n '1,/^# cluster/p' $$report | sed '$$d'; sed -n '/^# used spare/,$$p' $$report; \
+	  } > runs/reports/dma_top_b0_spare_use.txt; \
+	else echo "FAIL report-excerpts: no used spares in $$report"; status=1; fi; \
+	if [ -s $(REPORT_DIR)/gds_xor.txt ]; then \
+	  $(call excerpt,$(REPORT_DIR)/gds_xor.txt,gds-xor,runs/reports/b0_gds_xor.txt); \
+	else echo "FAIL report-excerpts: $(REPORT_DIR)/gds_xor.txt missing"; status=1; fi; \
+	exit $$status
