@@ -42,3 +42,18 @@ dma_top,setup_slack_ns,0.018255
 dma_top,synth_cells,14985
 dma_top,timed_endpoints,25324
 dma_top,wire_length_um,1.55753e+06
+dma_top_b0,bench_copy_bytes_per_cycle,61.39
+dma_top_b0,bench_cpl_to_wr_cycles,14
+dma_top_b0,cell_area_um2,5287.28
+dma_top_b0,core_area_um2,171812
+dma_top_b0,die_area_um2,173759
+dma_top_b0,excepted_endpoints,268
+dma_top_b0,exceptions,14
+dma_top_b0,hold_slack_ns,0.012487
+dma_top_b0,max_delays_ns,0.833
+dma_top_b0,period_ns,0.833
+dma_top_b0,power_mw,203.283
+dma_top_b0,setup_slack_ns,0.018186
+dma_top_b0,synth_cells,15056
+dma_top_b0,timed_endpoints,25328
+dma_top_b0,wire_length_um,1.55831e+06
