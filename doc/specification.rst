@@ -1135,10 +1135,11 @@ passes all fifteen runs on the B0 sources, and ``make b0-bench-cases`` shows eac
 on A0's RTL or a bad patch. A copy of the sources with counters in the write arbiter showed the queue full in the
 copy_offsets and arbiter runs, with 2 and 7 forced grants, and both runs pass.
 
-Synthesis of the B0 top with the A0 top's script and constraints (``make synth-dma_top_b0``)
-gives 15,034 cells and 3,886 registers, against 14,990 and 3,885 for A0. Synthesis restructures
-the logic around the changes, so these 44 cells are not the count of the ECO, which is the table
-above.
+Synthesis of the B0 top with the A0 top's script and constraints (``make synth-dma_top_b0``, in
+the release run) gives 15,056 standard cells (3,887 registers in its estimate, the two new ones
+among them), against 14,985 for A0. Synthesis restructures the logic around the changes, so these 71 cells
+are not the count of the ECO, which is the table above.
 
-The B0 patch testbench, the ECO of the layout and the XOR of device layers and M1 have not been
-built yet.
+B0 is signed off: the release run's sign-off of ``dma_top_b0`` passed, with its frozen table, the
+equivalence against this synthesis and B0's own bench runs, and the XOR of device layers and M1
+against A0 is empty (``runs/10_release.rst``).

@@ -177,4 +177,66 @@ change inside is -10.6 ps), and that was not traced. The hold differences inside
 Release run
 -----------
 
-(written after the run)
+``make signoff SIGNOFF_FLAGS=--record`` ran once, in one call, in a clean clone of commit
+``4de7306`` beside the project, with ``build`` a link to an empty folder, from 17:03 to 19:31 UTC
+(8,912 s). The build step made every layout from the sources in 22 minutes, with the figures of
+``09_closure.rst``: the top's ECO ended at +10.4 ps setup and +12.6 ps hold in the layout tool's
+timer, global route left 1, 7 and 2 gcell edges over capacity (engine, front end, top), and the
+spares were 2.06%, 2.03% and 2.12% of cell area at placement. The B0 respin routed 60 nets again.
+The steps' exit codes, from ``build/signoff_status``::
+
+    build                        exit 0
+    dma_engine                   exit 0
+    dma_frontend                 exit 0
+    dma_top                      exit 137
+    dma_top_b0                   exit 0
+    flat-timing-b0               exit 0
+    flat-timing                  exit 0
+    four-state-dma_top_b0        exit 0
+    four-state                   exit 0
+    gds-xor                      exit 0
+    scan-shift-dma_top_b0        exit 0
+    scan-shift                   exit 0
+    make: *** [Makefile:108: signoff] Error 1
+
+The top's sign-off run had passed 22 checks, the last gatesim at 1,220 s, when the kernel killed
+it for want of memory: it and B0's run went side by side, and the sign-off command's own process
+held 16.9 GB for the top (``Out of memory: Killed process 31263 (python3) ... anon-rss:16857044kB``)
+and 11.6 GB for B0, with their layout checks on top, against 47 GB. The call therefore did not
+sign off the top. ``make signoff`` now runs B0 after the top (``4b866f4``); a second call with
+that change was not made, since it would end after this session. The top's run was repeated
+alone on the same build of the same clean clone (``signoff run signoff/dma_top.toml -j 12
+--record``), with the result below.
+
+=================== ============================================================================
+Step                Result
+=================== ============================================================================
+dma_engine          ``SIGNOFF PASS`` (28 checks): setup +11.2 ps, hold +15.4 ps, 36.65 mW, die
+                    19,693 um2, 34,491 cells
+dma_frontend        ``SIGNOFF PASS`` (28 checks): setup +5.9 ps, hold +13.3 ps, 27.17 mW, die
+                    16,459 um2, 16,922 cells
+dma_top             killed in the call; repeated alone on the same build, ``SIGNOFF PASS`` (29
+                    checks) in 3,240 s with 12 cores: setup +18.3 ps at SS, hold +12.5 ps at FF,
+                    IR 0.91% on each rail, 203.3 mW, die 173,759 um2
+dma_top_b0          ``SIGNOFF PASS`` (30 checks, frozen and levels among them): setup +18.2 ps at
+                    SS, hold +12.5 ps at FF, IR 0.91% on each rail (6.40 and 6.35 mV), 203.3 mW;
+                    no cell added, removed, moved or resized, 145 nets routed again as the
+                    frozen check counts them; bench 16 runs, mutants 90%, DRC clean
+scan shift          pass: every chain of every level and of B0
+four-state          pass: RTL and netlists of every level and of B0
+flat timing         pass: A0 func SS +9.6 ps setup, +30.1 ps hold, FF hold +12.6 ps; B0 func SS
+                    +9.5 ps
+gds-xor             pass: empty on all 18 device layers and M1 (62.3 s)
+=================== ============================================================================
+
+Every A0 figure equals that of ``09_closure.rst``: the build repeats the layouts, and the rows of
+the engine, the front end and the top in ``signoff.csv`` are unchanged by the runs' ``--record``;
+B0's rows are new. The reports of every level and of B0 (``make reports`` on this build) and the
+hand-off views of A0 and B0 (``make handoff-top``, both checks passing) were made afterwards from
+the same build; their excerpts are in ``runs/reports`` (``make report-excerpts``). B0's spare
+report lists the 30 spares that the respin used (28 gates and two flops) and, near the write
+arbiter and the register block, the free ones that remain.
+
+Release 1.0 is the commit tagged ``v1.0``. Its layouts and sign-off inputs are those of
+``4de7306``, on which these runs were made. CI (``.ci/run``, empty ``HOME``) passed
+on a clean clone of ``4de7306`` in 919 s.
