@@ -547,7 +547,7 @@ A0 and B0
 
 B0 is a metal-only respin of A0. It keeps the device layers and M1, the cells, their places and
 sizes, the ports, the pins and the outline, and it changes only spare-cell connections and wires
-on M2 and above, near the write arbiter and the register block.
+on M2 and above, near the write arbiter and the register block and along the strip between them.
 
 .. list-table::
    :header-rows: 1
@@ -558,15 +558,15 @@ on M2 and above, near the write arbiter and the register block.
    * - ``CONTROL`` bit 1
      - reads 0 and ignores writes
      - read and write, reset 0. While it is set ``mesh_wrreq_hint`` is 0 on all writes,
-       completion records included
+       completion records included, from the second cycle after the write that sets it
    * - write arbitration
      - round robin among the four engines and the completion writer
      - the completion writer wins once four or more records are pending, and its forced grants
        leave the round-robin pointer where it was
    * - layout
      - as routed
-     - spare cells near the write arbiter and the register block connected, and M2 and above
-       rerouted there
+     - 28 spare gates and two spare flops connected, near the write arbiter, near the register
+       block and along the strip between them, and M2 and above rerouted for those nets
    * - ports, pins, outline, abstract
      - as above
      - unchanged
@@ -580,10 +580,8 @@ compared.
 Open items and what was not measured
 ====================================
 
-- B0 is not signed off. Its respin misses setup at SS by 53.7 ps on the write arbiter's paths
-  through the spare gates and the slew limit on the net of ``CONTROL`` bit 1, and its testbench
-  patches are not in yet (``signoff/pending``). Its views are written and checked, but they are
-  views of a layout that does not meet its clock.
+- Both revisions are signed off in the release runs (``runs/10_release.rst``), and their views
+  were written and checked from that build (``make handoff-top``).
 - The slow-model figures of the clock insertion under Clocks and resets are the trial's.
 - The SRAM figures rest on the PDK's typical-only example models.
 - No view has been read into a chip-level flow, and B0's views have not been compared with A0's.
