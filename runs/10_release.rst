@@ -237,6 +237,6 @@ the same build; their excerpts are in ``runs/reports`` (``make report-excerpts``
 report lists the 30 spares that the respin used (28 gates and two flops) and, near the write
 arbiter and the register block, the free ones that remain.
 
-Release 1.0 is the commit tagged ``v1.0``. Its layouts and sign-off inputs are those of
+Release 1.0 is commit ``14186dc``, tagged ``v1.0``. Its layouts and sign-off inputs are those of
 ``4de7306``, on which these runs were made. CI (``.ci/run``, empty ``HOME``) passed
-on a clean clone of ``4de7306`` in 919 s.
+on a clean clone of ``4de7306`` in 919 s, and on one of ``318330a`` in 897 s.
