@@ -229,6 +229,17 @@ flat timing         pass: A0 func SS +9.6 ps setup, +30.1 ps hold, FF hold +12.6
 gds-xor             pass: empty on all 18 device layers and M1 (62.3 s)
 =================== ============================================================================
 
+The main figures of the four sign-off runs (slacks in ps, setup/hold; IR as the sign-off command
+gives it per rail). Utilization is the floorplan check's on the routed layouts (``09_closure.rst``,
+the same layouts), spares are at placement (the build's floorplan check), and the SLVT share counts
+the routed layout's standard cells without fill, decap and taps::
+
+    level         func SS       func TT       func FF       shift SS        shift FF        IR VDD/VSS     die um2   util   spares  SLVT   B/cycle  cycles
+    dma_engine    +11.2/+36.5   +80.9/+21.8   +112.4/+15.4  +2761.3/+36.5   +2862.5/+15.4   0.69/0.68 %    19,693    47.0%  2.06%   11.2%  61.39    14
+    dma_frontend  +5.9/+30.5    +58.4/+20.4   +85.5/+13.3   +2756.0/+30.5   +2835.6/+13.3   0.56/0.62 %    16,459    51.9%  2.03%   6.2%   61.39    14
+    dma_top       +18.3/+27.5   +136.1/+19.5  +192.6/+12.5  +209.9/+27.5    +526.9/+12.5    0.91/0.91 %    173,759   -      2.12%   27.7%  61.39    14
+    dma_top_b0    +18.2/+27.5   +136.1/+19.5  +192.6/+12.5  +193.2/+27.5    +508.1/+12.5    0.91/0.91 %    173,759   -      2.12%   27.7%  61.39    14
+
 Every A0 figure equals that of ``09_closure.rst``: the build repeats the layouts, and the rows of
 the engine, the front end and the top in ``signoff.csv`` are unchanged by the runs' ``--record``;
 B0's rows are new. The reports of every level and of B0 (``make reports`` on this build) and the
