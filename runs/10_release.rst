@@ -121,7 +121,8 @@ gcell edges over capacity       2                       134 to 556 in its global
                                                         near x 500 um, y 80 to 100 um
 =============================== ======================= ======================================
 
-The electrical ECO then stopped (RSZ-3003): the register port's output buffers had followed the
+The electrical ECO then stopped with an error on a kept net: the register port's output
+buffers had followed the
 logic east, so the nets from them to the west-edge pins were long, and those nets are kept whole
 from the tree on. With the port buffers moved to their pins before the nets are kept
 (``PORT_BUFFER_REACH = 40``, 136 buffers moved), the ECO's three passes left two broadcast nets over the slew limit (``rebuffer6022/A`` 451 ps against 320,
@@ -154,17 +155,12 @@ Flat against alone: write_line[15]
 ``09_closure.rst`` left open why the engine's ``write_line[15]`` reads 46 ps worse in the flat
 session than in the engine's own session of the same timer (37.6 against 83.7 ps, in engines 0, 2
 and 3), with the same loads and input slews. The delay calculation of one cell on the path,
-``_39217_`` (OA21x2, input B to Y), in both sessions, on the same libraries and the same
-parasitics file (``report_dcalc``, scratch copies of ``flow/flat_timing.tcl`` outside the
-repository)::
-
-    engine alone:  Table value = 29.123   Delay = 29.123
-    flat:          Table value = 29.123   Delay = 29.123
-                   Inputs that switch together: delay 11.319, slew 3.676
-
-The table lookups agree to the last digit. The flat session adds a term of the layout tool's
-timer for a gate whose other inputs switch near the same time, 11.3 ps here, and the same term
-makes the OA21x2 and the four FAx1 carries of the path 10 to 13 ps slower each. The arrival
+``_39217_`` (OA21x2, input B to Y), was reported in both sessions, on the same libraries and the
+same parasitics file (``report_dcalc``, scratch copies of ``flow/flat_timing.tcl`` outside the
+repository; the lines are in ``tools/excerpts.rst``). Both read 29.123 ps from the table, to the
+last digit. The flat session then adds a term of the layout tool's timer for a gate whose other
+inputs switch near the same time, 11.3 ps here, and the same term makes the OA21x2 and the four
+FAx1 carries of the path 10 to 13 ps slower each. The arrival
 windows at the gate's three inputs are the same in both sessions, shifted by the clock's 358 ps,
 so the term is switched on by the session, not by the windows; which setting of the flat session
 does it was not found. OpenROAD's own timer (``sta``) on the engine's netlist and parasitics
