@@ -121,14 +121,15 @@ gcell edges over capacity       2                       134 to 556 in its global
                                                         near x 500 um, y 80 to 100 um
 =============================== ======================= ======================================
 
-The electrical ECO then stopped with an error on a kept net: the register port's output
-buffers had followed the
-logic east, so the nets from them to the west-edge pins were long, and those nets are kept whole
-from the tree on. With the port buffers moved to their pins before the nets are kept
-(``PORT_BUFFER_REACH = 40``, 136 buffers moved), the ECO's three passes left two broadcast nets over the slew limit (``rebuffer6022/A`` 451 ps against 320,
-on ``rdcpl_data[150]`` to ``u_engine2``), with setup +7.2 ps and hold +18.0 ps in the layout
-tool's timer. Its global routes left 218 to 355 gcell edges over capacity. The trial was undone: it needs a new strip plan for the register port's wires, and
-A0's signed-off layout would have to be closed again. Both settings stay in the flow, off.
+The electrical ECO then stopped with an error on a kept net: the register port's output buffers had
+followed the logic east, so the nets from them to the west-edge pins were long, and those nets are
+kept whole from the tree on. With the port buffers moved to their pins before the nets are kept
+(``PORT_BUFFER_REACH = 40``, 136 buffers moved), the ECO's three passes left two broadcast nets
+over the slew limit (``rebuffer6022/A`` 451 ps against 320, on ``rdcpl_data[150]`` to
+``u_engine2``), with setup +7.2 ps and hold +18.0 ps in the layout tool's timer. Its global routes
+left 218 to 355 gcell edges over capacity. The trial was undone: it needs a new strip plan for the
+register port's wires, and A0's signed-off layout would have to be closed again. Both settings stay
+in the flow, off.
 
 A0 trial: spares of 2% after routing in the partitions
 -------------------------------------------------------
