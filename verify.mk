@@ -1,5 +1,6 @@
 # Scan shift and four-state simulation of every level
-# make scan-shift, scan-shift-LEVEL, four-state, four-state-LEVEL, verify-cases
+# make scan-shift, scan-shift-LEVEL, four-state, four-state-LEVEL, verify-cases,
+# batch-lane-check
 
 include tools/sim.mk
 
@@ -190,4 +191,63 @@ four-state-dma_top_b0: b0-sources | $(VERIFY_DIR)/four_state
 	  --simulator '$(SIM_GATE)' --out $(VERIFY_DIR)/four_state/dma_top_b0.netlist \
 	  > $(VERIFY_DIR)/four_state/dma_top_b0.netlist.log 2>&1 || status=1; \
 	tail -n 1 $(VERIFY_DIR)/four_state/dma_top_b0.netlist.log; \
+	exit $$status
+
+# Batch lane check
+# tb/dma_batch_lane_check.sv is bound to the batch control's RTL. The sign-off
+# command's benches may not reach inside the design, so only this target
+# compiles it. The top's bench runs from zeros, where a lane that a reset
+# leaves active shows nothing at the pins. Every run must pass with the check
+# bound, and every case in tests/cases/lane_check must fail with the message
+# named on its first line.
+LANE_CHECK_DIR    ?= $(VERIFY_DIR)/lane_check
+LANE_CHECK_TESTS  := workload latency reset_main reset_reg copy_offsets crc compare faults batch head_timing \
+                     errors arbiter
+LANE_CHECK_MODELS := rtl/mem/fakeram7_64x256.sv rtl/mem/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+LANE_CHECK_CASES  ?= $(sort $(wildcard tests/cases/lane_check/*.patch))
+LANE_CHECK_LIMIT  ?= 600
+
+# Option file of the top's bench and the check, on the rtl/ and tb/ in $(1)
+lane_check_files = { $(PYTHON) -c 'import json, sys; design = json.load(open("designs/dma_top.json")); \
+	  print("\n".join(sys.argv[1] + "/" + path for path in design["files"] + design["bench"]["files"]))' $(1); \
+	  echo $(1)/tb/dma_batch_lane_check.sv; \
+	  for model in $(LANE_CHECK_MODELS); do echo "-v $(1)/$$model"; done; } > $(2)
+lane_check_run = timeout $(LANE_CHECK_LIMIT) \
+	$(subst {dut},dma_top,$(subst {top},dma_tb,$(subst {files},$(1),$(SIM_RTL_ZEROS))))
+
+.PHONY: batch-lane-check
+batch-lane-check:
+	@test -n "$(LANE_CHECK_CASES)" || { echo "FAIL no batch lane cases"; exit 1; }
+	@mkdir -p $(LANE_CHECK_DIR)
+	@$(call lane_check_files,.,$(LANE_CHECK_DIR)/files.f)
+	@status=0; for test in $(LANE_CHECK_TESTS); do \
+	  log=$(LANE_CHECK_DIR)/$$test.log; \
+	  if $(call lane_check_run,$(LANE_CHECK_DIR)/files.f) +test=$$test > $$log 2>&1 && grep -q '^BENCH PASS' $$log \
+	      && ! grep -q '^BENCH FAIL' $$log && grep -q '^batch lane check:' $$log; then \
+	    echo "ok   $$test $$(sed -n 's/^batch lane check: //p' $$log)"; \
+	  elif grep -q '^BENCH FAIL' $$log; then \
+	    echo "FAIL $$test: $$(grep -m 1 '^BENCH FAIL' $$log)"; status=1; \
+	  else \
+	    echo "FAIL $$test: no pass, or the check was not bound: $$(tail -n 1 $$log)"; status=1; \
+	  fi; \
+	done; \
+	for case in $(LANE_CHECK_CASES); do \
+	  name=$$(basename $$case .patch); copy=$(LANE_CHECK_DIR)/cases/$$name; log=$$copy/simulation.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); test=$$(sed -n 's/^# test: //p' $$case); \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	  if [ -z "$$expect" ] || [ -z "$$test" ]; then \
+	    echo "FAIL $$case: no expect or test line"; status=1; continue; \
+	  fi; \
+	  if ! patch -s -p1 --no-backup-if-mismatch -d $$copy < $$case > $$copy/patch.log 2>&1; then \
+	    echo "FAIL $$case does not apply"; status=1; continue; \
+	  fi; \
+	  $(call lane_check_files,$$copy,$$copy/files.f); \
+	  if $(call lane_check_run,$$copy/files.f) +test=$$test > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "FAIL $$case passed test $$test"; status=1; \
+	  elif ! grep '^BENCH FAIL' $$log | grep -qF "$$expect"; then \
+	    echo "FAIL $$case: test $$test failed without '$$expect'"; tail -n 5 $$log; status=1; \
+	  else \
+	    echo "ok   $$case rejected: $$expect"; \
+	  fi; \
+	done; \
 	exit $$status

@@ -98,3 +98,45 @@ reset at power-up only                       with no descriptor moved since the 
 over all modules and 20 of 20 in control logic, as before, and 18 survived. The run was made before
 the check was moved into the bench's port processes, which changed the order of its messages but
 not what it rejects. Front end 18 stays listed as a weakness of the runs from zeros.
+
+Batch lane check
+----------------
+
+Since nothing differs at the pins, we watch the lanes from inside the batch control.
+``tb/dma_batch_lane_check.sv`` is bound to ``dma_batch_control`` and fails the run, through the
+bench's usual failure report, when a lane is active, asks for a child, a fetch or its record, or is
+picked, after a reset and before a descriptor has started a batch on that lane. It reads only the
+module's ports. ``make batch-lane-check`` runs the top's twelve runs from zeros with the check
+bound, then each case in ``tests/cases/lane_check``, and CI runs it. From zeros it rejects the
+change of mutant 18 at the fourth reset of ``test=reset_main``::
+
+    BENCH FAIL batch lane 0 is active, requests its record and is picked at edge E2 of the front
+    end's reset, with no batch started on it since (test reset_main, seed 1, cycle 10672, 8890192)
+
+The check cannot stand in the bench that the sign-off command runs. With the bind in
+``tb/dma_tb.sv``, the command's design check failed at both levels, because its benches may not
+reach inside the design (``fail bench/inside: ... tb/dma_tb.sv:2256 bind dma_batch_control``). The
+same run still listed 18 as a survivor, since each mutant is simulated on a flat netlist of the
+front end that keeps neither the module nor its signal names, so the bind has nothing to attach
+to. The gate-level runs take flat netlists as well. The command's bench is therefore unchanged.
+
+=========================================== ===================================================
+Run                                         Result
+=========================================== ===================================================
+``make batch-lane-check``, 12 runs on the   all pass; ``reset_main`` saw 5 resets and 24 batch
+design                                      starts, ``batch`` 45
+``make batch-lane-check``, case             rejected at E2 of the front end's reset
+``active_not_reset.patch`` (mutant 18)
+``make mutant-cases``                       as before
+``signoff run signoff/dma_frontend.toml     design and bench pass; mutants 29 of 30 and 20 of
+--only lock,design,bench,mutants``          20, 18 survives
+``signoff run signoff/dma_top.toml --only   design and bench pass, 61.39 bytes per cycle and 14
+lock,design,bench``                         cycles of latency
+=========================================== ===================================================
+
+Front end 18 stays a survivor of the sign-off command's draw. The check treats a lane as started
+from its first batch start until the next reset, so a lane that turns active again after its
+record with no new start is not caught, and it leaves unknown flags to the bench's check of
+unknown outputs. The start from zeros is the simulator's two-state mode, which the simulator
+still marks as a trial. The gate-level runs were not repeated, since the bench they compile is
+unchanged.
