@@ -120,19 +120,20 @@ same run still listed 18 as a survivor, since each mutant is simulated on a flat
 front end that keeps neither the module nor its signal names, so the bind has nothing to attach
 to. The gate-level runs take flat netlists as well. The command's bench is therefore unchanged.
 
-=========================================== ===================================================
-Run                                         Result
-=========================================== ===================================================
-``make batch-lane-check``, 12 runs on the   all pass; ``reset_main`` saw 5 resets and 24 batch
-design                                      starts, ``batch`` 45
-``make batch-lane-check``, case             rejected at E2 of the front end's reset
-``active_not_reset.patch`` (mutant 18)
-``make mutant-cases``                       as before
-``signoff run signoff/dma_frontend.toml     design and bench pass; mutants 29 of 30 and 20 of
---only lock,design,bench,mutants``          20, 18 survives
-``signoff run signoff/dma_top.toml --only   design and bench pass, 61.39 bytes per cycle and 14
-lock,design,bench``                         cycles of latency
-=========================================== ===================================================
+======================== ===================================================================
+Run                      Result
+======================== ===================================================================
+batch lane check, design ``make batch-lane-check``: all 12 runs pass; ``reset_main`` saw 5
+                         resets and 24 batch starts, ``batch`` 45
+batch lane check, case   ``active_not_reset.patch`` (mutant 18) rejected at E2 of the front
+                         end's reset
+mutant cases             ``make mutant-cases``: as before
+front end, sign-off      ``signoff run signoff/dma_frontend.toml --only
+                         lock,design,bench,mutants``: design and bench pass; mutants 29 of
+                         30 and 20 of 20, 18 survives
+top, sign-off            ``signoff run signoff/dma_top.toml --only lock,design,bench``: design
+                         and bench pass, 61.39 bytes per cycle and 14 cycles of latency
+======================== ===================================================================
 
 Front end 18 stays a survivor of the sign-off command's draw. The check treats a lane as started
 from its first batch start until the next reset, so a lane that turns active again after its

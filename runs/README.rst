@@ -30,12 +30,29 @@ B0 respin, third (4de7306)     dma_top_b0     GDS, --only   +18.2     0        +
 register block trial           dma_top        global route  -30.0     -38.7    -         281        -     -
 spares trial                   dma_engine     GDS, --only   -3.5      -3.5     +16.3     7          0     6,965
 spares trial                   dma_frontend   GDS, --only   +1.6      0        +13.6     5          0     3,434
+one call (7a2663e)             dma_engine     GDS, sign-off +11.2     0        +15.4     1          0     6,817
+one call (7a2663e)             dma_frontend   GDS, sign-off +5.9      0        +13.3     7          0     3,372
+one call (7a2663e)             dma_top        GDS, sign-off +18.3     0        +12.5     2          0     5,287
+one call (7a2663e)             dma_top_b0     GDS, sign-off +18.2     0        +12.5     0 (ECO)    0     5,287
+front-end pins, 1 (trial)      dma_frontend   global route  +9.9      0        -         4          -     -
+front-end pins, 2 (trial)      dma_frontend   global route  +0.5      0        -         11         -     -
+front-end pins, 3 (trial)      dma_frontend   global route  -13.8     -        -         28         -     -
+SRAM mask ties (trial)         dma_engine     global route  +4.7      0        -         4          -     -
+top density 0.22 (trial)       dma_top        global route  -15.2     -        -         25         -     -
+top strap pitch (trial)        dma_top        global route  -69.6     -        -         146        -     -
+spares, most flops (trial)     dma_engine     GDS, --only   +0.5      0        +14.8     1          -     -
+spares, most flops (trial)     dma_frontend   GDS, --only   +1.6      0        +13.6     5          -     -
+spares, most flops (trial)     dma_top        global route  -43.2     -        -         109        -     -
+spares, fewest flops (trial)   dma_engine     GDS, --only   +3.0      0        +18.5     5          -     -
+spares, fewest flops (trial)   dma_frontend   GDS, --only   +13.9     0        +16.3     3          -     -
+spares, fewest flops (trial)   dma_top        global route  -88.9     -        -         14         -     -
 ============================== ============== ============= ========= ======== ========= ========== ===== ==========
 
 Area is the standard-cell area without macros. "tool" is the layout tool's timer on extracted
 wires, "--only" a sign-off run of the timing and electrical checks alone; the trials were made in
-the working tree and not kept (``10_release.rst``). Hold at placement is with ideal clocks and before
-hold repair. For the routes, slack is the sign-off command's own at every corner and overflow is
+working copies and not kept (``10_release.rst``, ``11_open_items.rst``). Slack at global route is
+the layout tool's estimate at SS after that stage's repair. Hold at placement is with ideal clocks
+and before hold repair. For the routes, slack is the sign-off command's own at every corner and overflow is
 what was left when detailed routing started.
 
 ``signoff.csv`` holds the main figures of each level's recorded sign-off run. The sign-off command
@@ -55,3 +72,6 @@ writes it (``signoff run signoff/LEVEL.toml --record``), and later runs must sta
   timing repair on extracted wires, sign-off of every level, and the B0 respin
 - ``10_release.rst``: B0's second and third layouts, two trials on A0 that were not kept, the cause
   of the flat session's slower engine paths, and the release run of ``make signoff``
+- ``11_open_items.rst``: the ``make signoff`` call with the top and B0 in turn, the attempts on
+  global-route overflow and on the spares after routing, and the cause of the hold differences
+  between flat timing and the levels alone
