@@ -64,7 +64,9 @@ without fill, decap and taps::
     dma_top       -       1.47%   27.7%
 
 Every figure equals the release's (``10_release.rst``), and the run's ``--record`` left
-``runs/signoff.csv`` unchanged. CI (``.ci/run``, empty ``HOME``) passed on a clean clone of
+``runs/signoff.csv`` unchanged. ``make reports`` and ``make report-excerpts`` on the call's build
+afterwards rewrote ``runs/reports`` with the same content, apart from the layouts' dates and the
+XOR's run time. CI (``.ci/run``, empty ``HOME``) passed on a clean clone of
 ``65ab24f``, which adds the batch lane check, in 1,088 s, while the call's top run used ten of the
 15 cores.
 
@@ -116,7 +118,10 @@ each SRAM's write mask on one tie net (the flow had given each of the 1,024 mask
 or buffer below the band again after our merge) dropped the router's usage from 33.0% to 29.1% and
 the share of the die above full from 5.5% to 0.8%, but left the same edge at 10 nets on 9 tracks.
 After hold repair it ended with 4 edges, since the shorter wires took 1,392 more hold buffers.
-More rounds of the router (100 in place of 30) stopped at round 26 with the same edge.
+More rounds of the router (100 in place of 30) stopped at round 26 with the same edge. A deeper
+keep-out under the band (six rows in place of four), to give the wires room to turn toward the
+channel's free columns, stopped at the tree's placement check, since it covered tap cells, and was
+not pursued. The spares attempts below moved the engine's count to 1 and 5.
 
 Top
 ~~~
