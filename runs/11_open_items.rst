@@ -66,9 +66,9 @@ without fill, decap and taps::
 Every figure equals the release's (``10_release.rst``), and the run's ``--record`` left
 ``runs/signoff.csv`` unchanged. ``make reports`` and ``make report-excerpts`` on the call's build
 afterwards rewrote ``runs/reports`` with the same content, apart from the layouts' dates and the
-XOR's run time. CI (``.ci/run``, empty ``HOME``) passed on a clean clone of
-``65ab24f``, which adds the batch lane check, in 1,088 s, while the call's top run used ten of the
-15 cores.
+XOR's run time. CI (``.ci/run``, empty ``HOME``) passed on a clean clone of ``65ab24f``, which
+adds the batch lane check, in 1,088 s while the call's top run used ten of the 15 cores, and on
+one of ``da49caf`` in 982 s on an idle machine.
 
 Global-route overflow
 ---------------------
@@ -80,8 +80,8 @@ ended clean at every level. We looked at where each level overflows and tried a 
 Front end
 ~~~~~~~~~
 
-The front end's south edge holds 1,105 pins at four tracks' spacing, from x = 0 to 105 um, and
-its SRAM columns stand on that edge from x = 1 to 34 um and from 81 to 114 um. 540 pins lie under
+The front end's south edge holds 1,098 pins at four tracks' spacing, from x = 0 to 105 um, and
+its SRAM columns stand on that edge from x = 1 to 34 um and from 81 to 114 um. 532 pins lie under
 an SRAM, 305 of them on M3. The overflow sits in the 1.1 um strip between the die's edge and the
 SRAMs, at the SRAMs' inner corners (x = 33 and 81 um), where the wires from those pins turn from
 the strip up into the logic. Three attempts changed how the pins under the SRAMs leave:
@@ -105,8 +105,8 @@ between the SRAMs, next to their logic. The strip cleared, but the shorter wires
 more hold buffers and the utilization at global route rose from 51.9% to 54.6%, against a target of
 52%. In attempts 2 and 3 the wires still ran along the strip, or turned onto M6 over the SRAMs,
 where the submission pins' wires from the west edge already use most of the tracks. A fourth
-setting, no M2 reserve over the die's margins, left the router with less M2 than before (1,482,315
-against 1,494,497 tracks) and 32 edges over, and was dropped.
+setting, no M2 reserve over the die's margins, left the router fewer resources in all than before
+(1,482,315 against 1,494,497) and 32 edges over, and was dropped.
 
 Engine
 ~~~~~~
