@@ -166,7 +166,8 @@ floorplan-check-cases:
 
 # Continuous integration, the README's test command
 # Function checks at every level, the engine through global placement with its
-# checks, equivalence of that netlist, and the early constraint checks.
+# checks, equivalence of that netlist, the early constraint checks and the batch
+# lane check.
 ci: ci-signoff ci-place ci-equiv ci-early batch-lane-check
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
