@@ -13,6 +13,10 @@ set_timing_derate -late 1.05
 # The register file macros have a typical view only, so they get 10% each way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# Their setup and hold checks get 10% more too. The timer derates a hold check
+# by the early factor, so the early one is above 1 here.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Mode
 # Functional timing holds scan_en low, so the clock gates follow their enables.
@@ -21,6 +25,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# A port wire in the top can be as light as one buffer's pin, and hold on a
+# driver that also feeds a register here must be judged at that load.
+set_load -min 0.5 [all_outputs]
 
 # Port budgets
 # Most engine ports are flops, so inside the partition such a port needs only
