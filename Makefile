@@ -79,7 +79,8 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_powe
 	$(PYTHON) scripts/sram_power_views.py $< $@
 
 # Sign-off of every level from the sources: the partitions first, then the top
-# on their hand-off views, then the project's own checks on the final netlists.
+# on their hand-off views, then the project's own checks on the final netlists
+# and routed layouts.
 # B0 is the respin of the routed A0 top, with its own configuration and the
 # same scripts on its layout, and the XOR of its GDS against A0's.
 # The layouts are built first, one step at a time. The sign-off runs and the
@@ -92,7 +93,8 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_powe
 # a change that moves them; without it each run's record check holds them.
 SIGNOFF_CONFIGS    := $(LEVELS) dma_top_b0
 SIGNOFF_OWN_CHECKS := scan-shift four-state flat-timing \
-	scan-shift-dma_top_b0 four-state-dma_top_b0 flat-timing-b0 gds-xor
+	scan-shift-dma_top_b0 four-state-dma_top_b0 flat-timing-b0 gds-xor \
+	spares-routed spares-routed-b0
 SIGNOFF_JOBS       ?= 6
 SIGNOFF_PARALLEL   ?= 3
 SIGNOFF_FLAGS      ?=
@@ -133,6 +135,35 @@ $(addprefix signoff-check-,$(SIGNOFF_OWN_CHECKS)): signoff-check-%:
 	@$(MAKE) --no-print-directory -j1 $* > $(SIGNOFF_STATUS)/$*.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/$*.rc; echo "$*: exit $$(cat $(SIGNOFF_STATUS)/$*.rc)"
 
+# Spares on the routed layouts
+# The statement of work's 2% applies to the routed cell area, which the tree,
+# hold buffers and the electrical ECO grow after the clusters are placed, so
+# every routed level and B0 is held to it here. The check must first reject
+# each bad layout in tests/cases/spares for the reason in the case's first line.
+.PHONY: spares-routed spares-routed-b0 spares-routed-cases
+
+spares-routed: spares-routed-cases
+	@status=0; for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_floorplan.py $$level --routed || status=1; \
+	done; exit $$status
+
+spares-routed-b0: spares-routed-cases
+	@$(PYTHON) scripts/check_floorplan.py dma_top_b0 --routed
+
+# Both checks may run these cases at once, so the output is kept in the shell
+spares-routed-cases:
+	@for case in tests/cases/spares/*.def.txt; do \
+	  level=dma_$$(basename $$case | cut -d_ -f1); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if output=$$($(PYTHON) scripts/check_floorplan.py $$level --routed --def $$case 2>&1); then \
+	    echo "FAIL $$case passed the check"; exit 1; \
+	  elif [ -z "$$expect" ] || ! printf '%s\n' "$$output" | grep -qF "$$expect"; then \
+	    echo "FAIL $$case: no '$$expect' in the check's output"; printf '%s\n' "$$output"; exit 1; \
+	  else \
+	    echo "ok   $$case rejected: $$expect"; \
+	  fi; \
+	done
+
 # Pictures from the placed DEF
 pictures: $(addprefix picture-,$(LEVELS))
 
@@ -142,7 +173,7 @@ $(addprefix picture-,$(LEVELS)): picture-%:
 
 # CI: the engine through global placement, with its constraint, macro and supply
 # checks and the floorplan check on that placement
-ci-place: floorplan-check-cases synth-dma_engine
+ci-place: floorplan-check-cases spares-routed-cases synth-dma_engine
 	$(MAKE) --no-print-directory pnr-ci-gp
 	$(MAKE) --no-print-directory pnr-ci-checks
 	$(PYTHON) scripts/check_floorplan.py dma_engine --def build/pnr/dma_engine/dma_engine.global.def

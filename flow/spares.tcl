@@ -98,15 +98,27 @@ dict for {key members} $occupied {
   lappend centres [list $x $y]
 }
 
-# Where the grid alone falls short of the area share, the fullest grid cells get
-# a second cluster at the centroid of their flops
+# Where the grid alone falls short of the area share, the emptiest grid cells get
+# a second cluster at the centroid of their flops. Extras among the densest flops
+# cost the partitions setup margin and crowded their routing.
 set needed [expr { int(ceil($target_area / $cluster_area)) }]
-set fullest [lsort -integer -decreasing -index 1 [lmap {key members} $occupied { list $key [llength $members] }]]
+set emptiest [lsort -integer -increasing -index 1 [lmap {key members} $occupied { list $key [llength $members] }]]
 for { set extra 0 } { [llength $centres] < $needed } { incr extra } {
-  set members [dict get $occupied [lindex $fullest [expr { $extra % [llength $fullest] }] 0]]
+  set members [dict get $occupied [lindex $emptiest [expr { $extra % [llength $emptiest] }] 0]]
   set x [expr { [tcl::mathop::+ {*}[lmap flop $members { lindex $flop 0 }]] / [llength $members] }]
   set y [expr { [tcl::mathop::+ {*}[lmap flop $members { lindex $flop 1 }]] / [llength $members] }]
   lappend centres [list $x $y]
+}
+
+# The cluster's cells stand in pairs, one above the other, and the row of pairs
+# is centred on its point, so that legalization keeps the 2 um allowed for it
+set cluster_span 0.0
+set member 0
+foreach master $cluster_masters {
+  if { $member % 2 == 1 } {
+    set cluster_span [expr { $cluster_span + double([$master getWidth]) / $dbu }]
+  }
+  incr member
 }
 
 # Clock, scan enable and tie nets
@@ -125,7 +137,7 @@ foreach centre $centres {
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
 
-  set offset 0.0
+  set offset [expr { -0.5 * $cluster_span }]
   set member 0
   foreach master $cluster_masters {
     set inst [odb::dbInst_create $block $master "${prefix}_[string tolower [lindex [split [$master getName] _] 0]]_$member"]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets."""
+"""Hold a placed level and its flow settings to the floorplan and scan targets,
+and a routed level to the spare share."""
 
 import argparse
 import glob
@@ -49,8 +50,19 @@ TARGETS = {
     },
 }
 SIGNAL_BOTTOM_LAYER = "M2"
-SPARE_SHARE_PCT = (1.8, 2.6)
+# Cell area as utilization counts it: logic, tree, buffers, taps and spares
+NOT_COUNTED = ("FILLER", "DECAP")
+SPARE_SHARE_PCT = 2.0
 SPARE_DISTANCE_UM = 20.0
+# At placement a level's clusters are sized for its routed area, at
+# SPARE_AREA_SHARE times (1 + SPARE_AREA_GROWTH) of the cells at global
+# placement, rounded up to whole clusters. We keep a ceiling of 1.3 times that
+# share, because clusters far beyond it mean that the grid or the growth setting
+# went wrong, and extra clusters among the critical logic cost setup margin.
+SPARE_PLACED_FLOOR_PCT = SPARE_SHARE_PCT
+SPARE_PLACED_CEILING = 1.3
+# B0 is the top's design, judged on its own routed layout
+ROUTED_ONLY = {"dma_top_b0": "dma_top"}
 UTILIZATION_FLOOR_PCT = 15.0
 
 
@@ -112,7 +124,7 @@ def read_lefs(paths):
     return masters
 
 
-def read_def(path):
+def read_def(path, skip=()):
     if not os.path.exists(path):
         raise Unreadable(f"layout {path} missing")
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "supply_layers": set()}
@@ -134,10 +146,14 @@ def read_def(path):
                     section = word
                     body = []
             elif word == "END" and line.split()[1:2] == [section]:
-                parse_section(design, section, body)
+                if section not in skip:
+                    parse_section(design, section, body)
                 section = None
-            else:
+                body = []
+            elif section not in skip:
                 body.append(line)
+    if section is not None:
+        raise Unreadable(f"layout {path} ends inside {section}")
     for key in ("dbu", "die"):
         if key not in design:
             raise Unreadable(f"layout {path} has no {key}")
@@ -181,8 +197,9 @@ def parse_section(design, section, lines):
 
 
 class Checker:
-    def __init__(self, level, design, masters, settings):
+    def __init__(self, level, design, masters, settings, label=None):
         self.level = level
+        self.label = label or level
         self.design = design
         self.masters = masters
         self.settings = settings
@@ -214,6 +231,12 @@ class Checker:
         y = component["y"] / self.dbu
         return x, y, x + width, y + height
 
+    def counted(self, component):
+        master = self.masters.get(component["master"])
+        if master is None:
+            raise Unreadable(f"no LEF for {component['master']}")
+        return master["class"] == "CORE" and not component["master"].startswith(NOT_COUNTED)
+
     def kind(self, name):
         return self.masters[self.design["components"][name]["master"]]["class"]
 
@@ -242,11 +265,9 @@ class Checker:
         left, bottom, right, top = self.core()
         macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in map(self.box, self.macros()))
         cell_area = 0.0
-        for name, component in self.design["components"].items():
-            master = self.masters.get(component["master"])
-            if master is None:
-                raise Unreadable(f"no LEF for {component['master']}")
-            if master["class"] == "CORE" and not component["master"].startswith(("FILLER", "DECAP")):
+        for component in self.design["components"].values():
+            if self.counted(component):
+                master = self.masters[component["master"]]
                 cell_area += master["width"] * master["height"]
         free = (right - left) * (top - bottom) - macro_area
         measured = 100.0 * cell_area / free
@@ -514,13 +535,13 @@ class Checker:
         return None
 
     # Spares: area share and reach from every flop
-    def check_spares(self):
+    def check_spares(self, routed=False):
         clusters = {}
         total = 0.0
         for name, component in self.design["components"].items():
-            master = self.masters[component["master"]]
-            if master["class"] != "CORE":
+            if not self.counted(component):
                 continue
+            master = self.masters[component["master"]]
             area = master["width"] * master["height"]
             total += area
             match = re.match(r"spare_(\d+)_", name)
@@ -531,20 +552,33 @@ class Checker:
             return
         spare_area = sum(a for members in clusters.values() for _, a in members)
         share = 100.0 * spare_area / total
-        low, high = SPARE_SHARE_PCT
-        self.note(f"spares {len(clusters)} clusters, {share:.2f}% of cell area")
-        if not low <= share <= high:
-            self.fail("spares", f"{share:.2f}% of cell area, target 2%")
+        self.note(f"spares {len(clusters)} clusters, {spare_area:.2f} um2, {share:.2f}% of {total:.1f} um2 "
+                  "of standard cells (logic, tree, buffers, taps and spares in, fill and decap out)")
+        if routed:
+            if share < SPARE_SHARE_PCT:
+                self.fail("spares", f"{self.label} at {share:.2f}% of counted cell area, under {SPARE_SHARE_PCT:.1f}%")
+        else:
+            growth = float(self.settings.get("SPARE_AREA_GROWTH", "0") or 0)
+            high = 100.0 * float(self.settings["SPARE_AREA_SHARE"]) * (1.0 + growth) * SPARE_PLACED_CEILING
+            if share < SPARE_PLACED_FLOOR_PCT:
+                self.fail("spares", f"{self.label} at {share:.2f}% of counted cell area, under {SPARE_PLACED_FLOOR_PCT:.1f}%")
+            elif share > high:
+                self.fail("spares", f"{self.label} at {share:.2f}% of counted cell area, over {high:.2f}% "
+                          f"(SPARE_AREA_GROWTH {growth:g})")
         centres = []
         for members in clusters.values():
             points = [self.centre(n) for n, _ in members]
             centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
         far = []
+        farthest = 0.0
         for name, component in self.design["components"].items():
             if re.match(r"(SDF|DFF)", component["master"]) and not name.startswith("spare_"):
                 x, y = self.centre(name)
-                if min(math.hypot(x - cx, y - cy) for cx, cy in centres) > SPARE_DISTANCE_UM:
+                distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+                farthest = max(farthest, distance)
+                if distance > SPARE_DISTANCE_UM:
                     far.append(name)
+        self.note(f"farthest flop {farthest:.2f} um from a cluster centre (limit {SPARE_DISTANCE_UM:.0f} um)")
         if far:
             self.fail("spares", f"{len(far)} flops farther than {SPARE_DISTANCE_UM:.0f} um from a cluster, such as {far[0]}")
 
@@ -566,33 +600,51 @@ class Checker:
         self.check_spares()
         return self.failures
 
+    def run_routed(self):
+        self.check_placed()
+        self.check_spares(routed=True)
+        return self.failures
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=sorted(TARGETS))
-    parser.add_argument("--def", dest="def_file", help="placed DEF (default: the level's placed DEF)")
+    parser.add_argument("level", choices=sorted(TARGETS) + sorted(ROUTED_ONLY))
+    parser.add_argument("--def", dest="def_file", help="placed DEF (default: the level's placed DEF, or its routed DEF with --routed)")
     parser.add_argument("--settings", help="flow settings (default: flow/LEVEL/config.mk)")
+    parser.add_argument("--routed", action="store_true", help="check only placement and the spares of a routed DEF")
+    parser.add_argument("--handoff", default=os.path.join(ROOT, "build", "handoff"),
+                        help="folder of the partitions' hand-off views (default: build/handoff)")
     arguments = parser.parse_args()
 
-    level = arguments.level
-    def_file = arguments.def_file or os.path.join(ROOT, "build", "pnr", level, f"{level}.place.def")
+    label = arguments.level
+    level = ROUTED_ONLY.get(label, label)
+    if label in ROUTED_ONLY and not arguments.routed:
+        parser.error(f"{label} is checked on its routed layout only (--routed)")
+    if arguments.routed:
+        def_file = arguments.def_file or os.path.join(ROOT, "build", "route", label, f"{level}.def")
+    else:
+        def_file = arguments.def_file or os.path.join(ROOT, "build", "pnr", level, f"{level}.place.def")
     settings_file = arguments.settings or os.path.join(ROOT, "flow", level, "config.mk")
-    print(f"check_floorplan {level}: {def_file}")
+    print(f"check_floorplan {label}{' routed' if arguments.routed else ''}: {def_file}")
     try:
         settings = read_make_vars([os.path.join(ROOT, "flow", "common.mk"), settings_file])
         lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
         lefs += [os.path.join(PLATFORM, "lef", f) for f in ("fakeregfile_128x64.lef", "fakeram7_64x256.lef")]
-        lefs += glob.glob(os.path.join(ROOT, "build", "handoff", "dma_engine", "*.lef"))
-        lefs += glob.glob(os.path.join(ROOT, "build", "handoff", "dma_frontend", "*.lef"))
+        lefs += glob.glob(os.path.join(arguments.handoff, "dma_engine", "*.lef"))
+        lefs += glob.glob(os.path.join(arguments.handoff, "dma_frontend", "*.lef"))
         masters = read_lefs(lefs)
-        design = read_def(def_file)
-        failures = Checker(level, design, masters, settings).run()
+        if arguments.routed:
+            design = read_def(def_file, skip=("NETS", "SPECIALNETS"))
+            failures = Checker(level, design, masters, settings, label).run_routed()
+        else:
+            design = read_def(def_file)
+            failures = Checker(level, design, masters, settings, label).run()
     except (Unreadable, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL unreadable: {type(error).__name__}: {error}")
         return 2
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"{level}: {'pass' if not failures else f'{len(failures)} misses'}")
+    print(f"{label}: {'pass' if not failures else f'{len(failures)} misses'}")
     return 1 if failures else 0
 
 

@@ -27,6 +27,9 @@ export MAX_ROUTING_LAYER    = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+# The tree, hold buffers and the electrical ECO add cells after the spares are
+# placed, so the clusters are sized for the routed cell area
+export SPARE_AREA_GROWTH = 0.16
 export SPARE_CLOCK   = clk
 export SPARE_CLUSTER = SDFHx1 SDFHx1 ICGx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AOI22x1 OAI22x1 XOR2x2 NAND2x1 NOR2x1
 export SCAN_CHAINS   = clk:0,1,2,3
@@ -39,3 +42,10 @@ export SRAM_FOOT_KEEPOUT = 1.08
 # M4, so a via dropped onto one breaks spacing to the rail. M5 is kept clear
 # along the pin edge, and the pins are entered along M4.
 export SRAM_PIN_EDGE_BLOCKAGE = M5
+
+# Electrical ECO
+# Setup and hold are repaired again on the extracted wires.
+export ECO_TIMING_REPAIR = 1
+export ECO_SETUP_MARGIN  = 10
+export ECO_HOLD_MARGIN   = 10
+export ECO_PASSES        = 3

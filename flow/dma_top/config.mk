@@ -42,10 +42,12 @@ export MAX_ROUTING_LAYER    = M7
 export PLACE_DENSITY         = 0.30
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc_top.tcl
 export SPARE_CLOCK   = clk
-# The top's cell area grew 3.6% from global placement to legalization, which
-# left its spares at 1.93% against 2%
-export SPARE_AREA_GROWTH = 0.06
-export SPARE_CLUSTER = SDFHx1 ICGx1 NAND2x1 NOR2x1 INVx1 AOI22x1
+# The top's cell area grows by a third to a half after the clusters are placed,
+# most of it hold buffers and the slew repair of global route's long wires. The
+# clusters that the 20 um grid needs hold the 2% in gates, so each cluster
+# carries about as many gates as a partition's but only one flop.
+export SPARE_AREA_GROWTH = 0.45
+export SPARE_CLUSTER = SDFHx1 ICGx1 NAND2x1 NOR2x1 INVx1 AOI22x1 OAI22x1 XOR2x2 NAND2x1 NOR2x1 INVx1
 export SCAN_CHAINS   = clk:20 regclk:21
 export SCAN_NOT_LAST = stage1
 
