@@ -94,7 +94,7 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_powe
 SIGNOFF_CONFIGS    := $(LEVELS) dma_top_b0
 SIGNOFF_OWN_CHECKS := scan-shift four-state flat-timing \
 	scan-shift-dma_top_b0 four-state-dma_top_b0 flat-timing-b0 gds-xor \
-	spares-routed spares-routed-b0
+	spares-routed spares-routed-b0 pin-places-check
 SIGNOFF_JOBS       ?= 6
 SIGNOFF_PARALLEL   ?= 3
 SIGNOFF_FLAGS      ?=
@@ -164,6 +164,38 @@ spares-routed-cases:
 	  fi; \
 	done
 
+# Top pin places
+# The flow places every pin of the top from flow/dma_top/pin_places.tsv.
+# make pin-places writes the table again from the routed top, and only a
+# release that moves the pins does so. The check holds a routed layout to the
+# table, and it must first reject each bad case in tests/cases/pins.
+.PHONY: pin-places pin-places-check pin-places-cases
+
+pin-places:
+	$(PYTHON) scripts/pin_places.py build/route/dma_top/dma_top.def
+
+pin-places-check: pin-places-cases
+	$(PYTHON) scripts/pin_places.py --check build/route/dma_top/dma_top.def
+	$(PYTHON) scripts/pin_places.py --check build/route/dma_top_b0/dma_top.def
+
+pin-places-cases:
+	@for case in tests/cases/pins/*.def.txt tests/cases/pins/hand_edited.tsv; do \
+	  case $$case in \
+	    *matching.def.txt) continue ;; \
+	    *.tsv) args="--table $$case --check tests/cases/pins/matching.def.txt" ;; \
+	    *) args="--table tests/cases/pins/pin_places.tsv --check $$case" ;; \
+	  esac; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case | head -n 1); \
+	  if output=$$($(PYTHON) scripts/pin_places.py $$args 2>&1); then \
+	    echo "FAIL $$case passed the check"; exit 1; \
+	  elif [ -z "$$expect" ] || ! printf '%s\n' "$$output" | grep -qF "$$expect"; then \
+	    echo "FAIL $$case: no '$$expect' in the check's output"; printf '%s\n' "$$output"; exit 1; \
+	  else \
+	    echo "ok   $$case rejected: $$expect"; \
+	  fi; \
+	done
+	@$(PYTHON) scripts/pin_places.py --table tests/cases/pins/pin_places.tsv --check tests/cases/pins/matching.def.txt
+
 # Pictures from the placed DEF
 pictures: $(addprefix picture-,$(LEVELS))
 
@@ -173,7 +205,7 @@ $(addprefix picture-,$(LEVELS)): picture-%:
 
 # CI: the engine through global placement, with its constraint, macro and supply
 # checks and the floorplan check on that placement
-ci-place: floorplan-check-cases spares-routed-cases synth-dma_engine
+ci-place: floorplan-check-cases spares-routed-cases pin-places-cases synth-dma_engine
 	$(MAKE) --no-print-directory pnr-ci-gp
 	$(MAKE) --no-print-directory pnr-ci-checks
 	$(PYTHON) scripts/check_floorplan.py dma_engine --def build/pnr/dma_engine/dma_engine.global.def

@@ -33,7 +33,10 @@ export M7_STRAP_PITCH      = 10.8
 export M7_STRAP_OFFSET     = 2.0
 
 # Pins and layers
+# Every signal pin is fixed where the pin table puts it, so the pin placer
+# moves none. The table is written by scripts/pin_places.py.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_top.tcl
+export PIN_PLACES           = $(FLOW_DIR)/dma_top/pin_places.tsv
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M3 M5
 export MAX_ROUTING_LAYER    = M7
