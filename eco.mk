@@ -89,3 +89,25 @@ mutant-cases:
 	@for case in $(sort $(wildcard tests/cases/mutants/*.patch)); do \
 	  $(call bench_case,mutants,CASE); \
 	done
+
+# Released A0
+# B0 is a metal-only change of the A0 that was released, so the respin starts
+# only from a routed A0 top whose DEF has the SHA-256 recorded in
+# eco/a0_top.sha256. make a0-release-hash records the current build's when a
+# release is made.
+A0_TOP_DEF  := build/route/dma_top/dma_top.def
+A0_TOP_HASH := eco/a0_top.sha256
+
+.PHONY: a0-release-check a0-release-hash
+
+a0-release-check:
+	@test -s $(A0_TOP_HASH) || { echo "a0-release-check: $(A0_TOP_HASH) is missing"; exit 1; }
+	@test -s $(A0_TOP_DEF) || { echo "a0-release-check: $(A0_TOP_DEF) is missing"; exit 1; }
+	@sha256sum --check --strict $(A0_TOP_HASH) || { \
+	  echo "a0-release-check: $(A0_TOP_DEF) is not the released A0 top ($$(cut -c1-12 $(A0_TOP_HASH)) recorded)"; \
+	  exit 1; }
+
+a0-release-hash: $(A0_TOP_DEF)
+	sha256sum $(A0_TOP_DEF) > $(A0_TOP_HASH)
+
+$(B0_ROUTE)/dma_top.gds: | a0-release-check
