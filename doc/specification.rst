@@ -615,21 +615,27 @@ the west edge, so the submission pins reach its west-edge pins with a short top 
     |         |  |         |  |         |  |         |  |         |
     |         |  +---------+  +---------+  +---------+  +---------+
     +---------+
-    | strip: reg wires | dispatch | rd broadcast, wr merge, cpl writer, registers |
+    | strip: registers | dispatch | rd broadcast, wr merge, cpl writer          |
     +---------------------------------------------------------------------------+
       west: submission, register, clocks      south: mesh pins under engine1 and engine2
 
-The mesh pins sit under ``u_engine1`` and ``u_engine2``, and the register block, the completion
-writer and the final write merge sit between them in the strip. In the layout the register block
-stands at the west end of the strip instead (its registers' median at x = 59 um), beside the
-register port's pins and the front end, where the placer put it: a layout that held its registers
-between ``u_engine1`` and ``u_engine2`` was tried and not kept (``runs/10_release.rst``). B0
-carries its new register bit across the strip through a register stage (section Revision B0). We merge the buses on the way
-there. Each engine's write beat, read request and completion event is gated by its registered
-grant or select next to its pins and ORed into one passing bus of each kind, so only one bus of
-each kind crosses any cut of the strip. Without that merge the cut just west of the final merge
-would carry about 3,200 signals. The write beats merge in two chains, engines 0 and 1 from the west
-and engines 3 and 2 from the east, which meet at the final merge.
+The mesh pins sit under ``u_engine1`` and ``u_engine2``, and the completion writer and the final
+write merge sit between them in the strip. The register block stands at the west end of the strip
+(44 of its 52 registers lie west of x = 65 um), beside the register port's pins and the front end,
+which gives most of its status inputs and takes its configuration outputs. There the register
+port's wires and output buffers stay short. We tried holding its registers in a region between
+``u_engine1`` and ``u_engine2``. The port buffers followed them east, the north half of the strip
+crowded (134 to 556 gcell edges over capacity at global route, against 2), and repair left two
+broadcast nets over the slew limit (run record B0 closure, two layout trials and the release run,
+section A0 trial: the register block between u_engine1 and u_engine2). B0 carries its new register
+bit east to the write port through a register stage (section Metal-only respin B0).
+
+We merge the buses on their way to the middle of the strip. Each engine's write beat, read request
+and completion event is gated by its registered grant or select next to its pins and ORed into one
+passing bus of each kind, so only one bus of each kind crosses any cut of the strip. Without that
+merge the cut just west of the final merge would carry about 3,200 signals. The write beats merge
+in two chains, engines 0 and 1 from the west and engines 3 and 2 from the east, which meet at the
+final merge.
 
 Two buses run the length of the strip and are registered once on the way. The dispatch bus passes
 a register amid the engines, so a beat reaches its engine one cycle after the front end sends it,
@@ -765,6 +771,11 @@ overflowed by 208,248 tracks at 65 um and by 20,051 at 105 um, and 125 um gained
 the strip is 105 um and the rest of the overflow, at the seam of ``u_engine1`` and ``u_engine2``, is
 left to the merging of the engine buses.
 
+The count above was made with the register block between ``u_engine1`` and ``u_engine2``. With the
+block at the west end of the strip (section Floorplan), the 83 register port wires and the front
+end's configuration and status lines no longer cross this cut, so it carries fewer signals than
+counted. The strip height was set by the global routes and stays 105 um.
+
 Engine
 ------
 
@@ -852,10 +863,10 @@ clocks.
 Spare cells
 ===========
 
-Each level has spare clusters that total 2% of its cell area and count in utilization. No flop is
-more than 20 um from a cluster, measured in a straight line between cell centres after
-legalization. The spare flops sit on an ungated clock leaf and an existing scan chain, and spare
-inputs are tied through M2 or above, so that a metal-only change can free them.
+Each level has spare clusters that total at least 2% of its cell area after routing and count in
+utilization. No flop is more than 20 um from a cluster, measured in a straight line between cell
+centres after legalization. The spare flops sit on an ungated clock leaf and an existing scan
+chain, and spare inputs are tied through M2 or above, so that a metal-only change can free them.
 
 .. list-table::
    :header-rows: 1
@@ -863,29 +874,38 @@ inputs are tied through M2 or above, so that a metal-only change can free them.
    * - Level
      - Cluster
      - Cluster area
-     - 2% of cells
      - Clusters
+     - Spares after routing
    * - engine
-     - 2 scan flops, 1 clock gate, 2 each of NAND2, NOR2, INV, AOI22, OAI22 and XOR2
-     - 1.9 um²
-     - 76 um²
-     - about 40, on a 5 x 8 grid
+     - 2 scan flops, 1 clock gate, 3 NAND2, 3 NOR2, 2 INV, AOI22, OAI22 and XOR2, and a tie cell
+     - 2.06 um²
+     - 70
+     - 147.0 um², 2.14% of 6,854.7 um²
    * - front end
      - as the engine
-     - 1.9 um²
-     - 60 um²
-     - about 30, mostly in the central lane
+     - 2.06 um²
+     - 34
+     - 71.4 um², 2.05% of 3,477.0 um²
    * - top
-     - 1 scan flop, 1 clock gate, NAND2, NOR2, INV and AOI22
-     - 0.9 um²
-     - 34 to 48 um²
-     - about 40 to 50, following the top's flops
+     - 1 scan flop, 1 clock gate, 2 NAND2, 2 NOR2, 2 INV, AOI22, OAI22 and XOR2, and a tie cell
+     - 1.52 um²
+     - 72
+     - 112.7 um², 2.22% of 5,076.5 um²
 
-A square grid covers all points within 20 um at a pitch of 28 um, so an engine core needs 4 x 5 =
-20 clusters and the 2% buys twice that. The top's flops gather between ``u_engine1`` and
-``u_engine2``. A band of 250 x 65 um there needs about 22 clusters on a staggered 23 um pitch, and
-the rest cover the grant, stage and port flops elsewhere along the strip.
+The clusters are placed after global placement on a square grid over the flops. A grid point
+covers the flops within 18 um, which leaves 2 um for legalization, so the pitch is 25.5 um, and
+every grid cell that holds a flop gets a cluster at its centre (or at its nearest flop where the
+centre lies under a macro). The tree, the hold buffers and the electrical ECO add cells after
+that point, so each level sizes its clusters for the cell area that it expects after routing
+(``SPARE_AREA_GROWTH``: 16% in the engine, 18% in the front end and 45% at the top), and the
+clusters that the grid leaves short go to the grid cells with the fewest flops, away from the
+densest logic. The figures in the table are those of the layouts of release 1.1 (``make
+spares-routed``).
 
+The top's flops are spread thinly along the strip, so its grid needs about as many clusters as an
+engine's. Each cluster holds one flop, and the rest of the 2% is in gates. A B0 change then
+finds gates of every kind near the point where it needs them, and the spares add no clock leaf
+or scan segment beyond the grid's.
 
 Power
 =====
@@ -915,9 +935,13 @@ at integration.
      - VDD and VSS alternate in a checkerboard, so each rail sits on a staggered lattice of
        70.7 um pitch
    * - pads
-     - 25 x 25 um on M9, each modelled as an ideal source over its area
+     - 25 x 25 um on M9, each fed at points 2.5 um apart along the M9 straps of its own rail
+       under it
    * - count
-     - 12 x 4 = 48 over the 600 x 212 um die, 24 per rail
+     - 12 x 5 = 60 over the 626.022 x 277.560 um die, 30 per rail
+
+A bump is placed wherever its whole pad lies on the die, so the count follows the routed die.
+``scripts/bump_sources.py`` writes the feed points from the routed top's DEF for the analysis.
 
 
 Measurements
@@ -1036,17 +1060,17 @@ Hint off
 
 The new register ``control_hint_off`` in the register block resets to 0 with the top's ``rst_n``,
 like the enable bit, and loads ``reg_wdata[1]`` on the kept strobe ``control_write``. It is read
-back as ``select_control & control_hint_off`` ORed into bit 1 of the read data. A register stage
-in the top, ``control_hint_off_stage``, takes the bit on every clock, and the write arbiter ANDs
-the kept net ``wrreq_hint_next`` with ``~control_hint_off_stage`` at the D input of
+back as ``select_control & control_hint_off`` ORed into bit 1 of the read data. A register stage in
+the top, ``control_hint_off_stage``, takes the bit on every clock, and the write arbiter ANDs the
+kept net ``wrreq_hint_next`` with ``~control_hint_off_stage`` at the D input of
 ``mesh_wrreq_hint``. The stage needs no reset: reset holds the bit at 0, and the stage follows it
-one cycle later. It is there because the register block and the write port lie about 370 um
-apart in A0's strip (the register block at its west end, not between ``u_engine1`` and
-``u_engine2``), and the spare inverters that carry the bit are x1 cells: in the first B0 layout
-the bit took 930 ps at SS from its flop to the hint register, more than the 833 ps cycle. With
-the stage the hint follows a ``CONTROL`` write one cycle later than the bit's read-back does,
-which the register port cannot see, since its acknowledgement takes longer. That net lies after the skid select and after the record's hint term, so
-records and beats from the skid entry are covered. A beat already held in the output register
+one cycle later. It is there because the register block and the write port lie about 370 um apart
+in A0's strip (the register block at its west end, section Floorplan), and the spare inverters that
+carry the bit are x1 cells: in the first B0 layout the bit took 930 ps at SS from its flop to the
+hint register, more than the 833 ps cycle. With the stage the hint follows a ``CONTROL`` write one
+cycle later than the bit's read-back does, which the register port cannot see, since its
+acknowledgement takes longer. That net lies after the skid select and after the record's hint term,
+so records and beats from the skid entry are covered. A beat already held in the output register
 when the bit changes keeps its hint.
 
 Spare cells
@@ -1074,7 +1098,7 @@ layout, from the respin's log.
    * - ``write_pointer_update & ~record_forced``, which takes the update's loads
      - 1 NAND2, 1 INV
    * - four engine requests, each masked at an input of its AND gate
-     - 4 AOI22, 4 inverters
+     - 3 AOI22 and 1 NAND2, 4 inverters
    * - ``control_hint_off``
      - 1 SDFHx1
    * - its next state, ``control_write ? reg_wdata[1] : control_hint_off & rst_n``
@@ -1088,14 +1112,15 @@ layout, from the respin's log.
    * - ``wrreq_hint_next & ~control_hint_off_stage``
      - 1 NAND2, 1 INV
    * - total
-     - 28 gates (5 NAND2, 5 AOI22, 1 NOR2 and 17 inverters, of which 3 are NOR2 with one input
-       tied low) and two SDFHx1, no clock gate
+     - 28 gates (6 NAND2, 4 AOI22, 1 NOR2 and 17 inverters) and two SDFHx1, no clock gate
 
-A cluster holds one gate of each kind, and a NOR2 with one input tied low serves as an inverter,
-an AOI22 with one pair tied low as a NAND2. The 11 gates at the write arbiter come from four
-clusters, the flop and its 7 gates from two near the register block, the stage from one halfway,
-the hint gate from one at the port, and the 8 inverters that carry the bit from clusters along
-the strip, each driving at most 60 um of wire. Neither flop needs a clock gate, so both stay on
+A top cluster holds two NAND2, two NOR2 and two inverters and one each of the other kinds. A NOR2
+with one input tied low can serve as an inverter and an AOI22 with one pair tied low as a NAND2,
+and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer. The 11 gates at
+the write arbiter come from five clusters, the flop and its 7 gates from three near the register
+block, the stage from one halfway, the hint gate from one at the port, and the 8 inverters that
+carry the bit from clusters along the strip, each driving at most 60 um of wire. These are the
+cells of the respin's log for the layouts of release 1.1. Neither flop needs a clock gate, so both stay on
 their spares' ungated leaves (design review, R19), and each keeps its place in its scan chain.
 
 What stays as in A0
