@@ -273,17 +273,23 @@ proc maskable_input { net } {
 # the most slack, so that the AND's output and the arbiter's path from the
 # port's ready input keep their A0 wires and delay. There the masked input is
 # s & (~count | grant), the inverse of AOI22(s, ~count, s, grant): an AOI22 and
-# an inverter, two gates from the count and grant registers to the AND.
+# an inverter ahead of the AND.
 # The pointer's update comes from an AOI, which no single input can mask: its
 # loads move to a masked copy, NAND(update, ~forced) and an inverter, made from
 # the spares nearest its driver, with ~forced = NAND(count, ~grant) beside it.
-# It takes its gates first.
+# It takes its gates before the requests.
 set count_flop [find_flop {u_completion_writer.record_pending_count[2]}]
 set grant_flop [find_flop u_write_arbiter.record_grant]
-set count_low [[$count_flop findITerm QN] getNet]
-set count_high [inverted_net $count_low]
-set grant_low [[$grant_flop findITerm QN] getNet]
-set grant_high [inverted_net $grant_low]
+
+puts "Record priority"
+
+# The two registers' A0 nets already carry the completion writer's and the
+# arbiter's own paths through x1 flops, and the masks' loads and wires on them
+# cost those paths up to 190 ps at SS. The masks take copies instead, from a
+# spare inverter beside each register, so that each A0 net gains one short load,
+# and each mask inverts the count again beside itself.
+set count_high [gate inv [centre $count_flop] [list [[$count_flop findITerm QN] getNet]] b0_count_high]
+set grant_high [gate inv [centre $grant_flop] [list [[$grant_flop findITerm QN] getNet]] b0_grant_high]
 
 set requests {}
 foreach engine {0 1 2 3} {
@@ -291,14 +297,13 @@ foreach engine {0 1 2 3} {
 }
 set update [find_net u_write_arbiter.write_pointer_update]
 
-puts "Record priority"
 set mask_nands {}
-set mask_points {}
 foreach net [concat [list $update] $requests] name {pointer_update engine0_request engine1_request engine2_request engine3_request} {
   set input [maskable_input $net]
   if { $input != "" } {
     set point [centre [$input getInst]]
     set source [$input getNet]
+    set count_low [gate inv $point [list $count_high] b0_${name}_count_low]
     set aoi [take_near aoi22 $point]
     set masked_n [new_net b0_${name}_n]
     join_pin $aoi A1 $source
@@ -317,17 +322,43 @@ foreach net [concat [list $update] $requests] name {pointer_update engine0_reque
   } else {
     set point [centre [driver_of $net]]
     set nand_out [gate nand $point [list $net ""] b0_${name}_n]
-    set masked [gate inv $point [list $nand_out] b0_${name}]
-    set moved [move_loads $net $masked [list [driver_of $nand_out]]]
-    puts "  [$net getName]: $moved loads moved to [$masked getName]"
-    lappend mask_nands [driver_of $nand_out]
-    lappend mask_points $point
+    set nand [driver_of $nand_out]
+    set loads [lmap iterm [$net getITerms] {
+      expr { [$iterm isInputSignal] && [$iterm getInst] != $nand ? $iterm : [continue] }
+    }]
+    # An x1 inverter takes up to three of the loads; with more, the loads
+    # farther east go to a second inverter beside them.
+    set loads [lsort -integer -index 0 [lmap iterm $loads { list [lindex [centre [$iterm getInst]] 0] $iterm }]]
+    set groups [list [lrange $loads 0 2]]
+    if { [llength $loads] > 3 } {
+      set half [expr { ([llength $loads] + 1) / 2 }]
+      set groups [list [lrange $loads 0 [expr { $half - 1 }]] [lrange $loads $half end]]
+    }
+    set suffix ""
+    foreach group $groups {
+      set members [lmap entry $group { lindex $entry 1 }]
+      set points [lmap iterm $members { centre [$iterm getInst] }]
+      set group_point [list [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }] \
+        [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]]
+      set masked [gate inv $group_point [list $nand_out] b0_${name}${suffix}]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $masked
+      }
+      mark_changed $net $masked
+      puts "  [$net getName]: [llength $members] loads moved to [$masked getName]"
+      set suffix _b
+    }
+    lappend mask_nands $nand
   }
 }
 if { [llength $mask_nands] > 0 } {
-  set nands_point [list [expr { [tcl::mathop::+ {*}[lmap point $mask_points { lindex $point 0 }]] / [llength $mask_points] }] \
-    [expr { [tcl::mathop::+ {*}[lmap point $mask_points { lindex $point 1 }]] / [llength $mask_points] }]]
-  set not_forced [gate nand $nands_point [list $count_high $grant_low] b0_record_not_forced]
+  # ~forced is made beside the registers from the grant's own QN and the count's
+  # own inverter, one short load more on each, and its single x1 NAND drives
+  # the long wire to the masks
+  set grant_low [[$grant_flop findITerm QN] getNet]
+  set not_forced [gate nand [centre $grant_flop] [list [inverted_net [[$count_flop findITerm QN] getNet]] $grant_low] \
+    b0_record_not_forced]
   foreach inst $mask_nands {
     join_pin $inst [lindex [input_pins $inst] 1] $not_forced
   }
