@@ -94,6 +94,7 @@ set serving [dict create \
   nand {nand2 0 aoi22 8} \
   inv {inv 0 nor2 8} \
   nor {nor2 0} \
+  buf {xor2 0} \
   aoi22 {aoi22 0} \
   flop {sdfh 0}]
 
@@ -152,6 +153,7 @@ proc input_pins { inst } {
     NOR2* { return {A B} }
     INV* { return {A} }
     AOI22* { return {A1 A2} }
+    XOR2* { return {A} }
   }
 }
 
@@ -236,15 +238,18 @@ estimate_parasitics -placement
 # Setup slack in ps that an input must have to take a mask of two spare gates
 set mask_slack 150
 
-# The input of an AND gate with the most setup slack, if it has mask_slack.
-# ANDing any one input of an AND with a signal ANDs its output with it.
-proc maskable_input { net } {
+# The input of an AND gate with the most setup slack, if it has mask_slack,
+# else such an input of an AND gate up to two levels ahead that drives only
+# the next one. ANDing any one input of an AND tree with a signal ANDs its
+# output with it.
+proc maskable_input { net { depth 0 } } {
   set driver [driver_of $net]
   if { $driver == "NULL" || ![regexp {^AND\d} [[$driver getMaster] getName]] } {
     return ""
   }
   set best ""
   set best_slack 0
+  set upstream {}
   foreach iterm [$driver getITerms] {
     if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
       continue
@@ -258,12 +263,27 @@ proc maskable_input { net } {
       set best $iterm
       set best_slack $slack
     }
+    # An input from another AND gate that drives only this one is an input of
+    # the same AND tree, so a mask at one of its inputs masks the request alike
+    set input_net [$iterm getNet]
+    set loads [lmap load [$input_net getITerms] { expr { [$load isInputSignal] ? $load : [continue] } }]
+    if { [llength $loads] == 1 && [llength [$input_net getBTerms]] == 0 } {
+      lappend upstream $input_net
+    }
   }
-  if { $best == "" || $best_slack < $::mask_slack } {
-    return ""
+  if { $best != "" && $best_slack >= $::mask_slack } {
+    puts [format "  %s: input %s of %s has %.1f ps" [$net getName] [[$best getMTerm] getName] [$driver getName] $best_slack]
+    return $best
   }
-  puts [format "  %s: input %s of %s has %.1f ps" [$net getName] [[$best getMTerm] getName] [$driver getName] $best_slack]
-  return $best
+  if { $depth < 2 } {
+    foreach input_net $upstream {
+      set found [maskable_input $input_net [expr { $depth + 1 }]]
+      if { $found != "" } {
+        return $found
+      }
+    }
+  }
+  return ""
 }
 
 # Change (a): record priority
@@ -272,24 +292,21 @@ proc maskable_input { net } {
 # A request that an AND gate drives takes the mask at that gate's input with
 # the most slack, so that the AND's output and the arbiter's path from the
 # port's ready input keep their A0 wires and delay. There the masked input is
-# s & (~count | grant), the inverse of AOI22(s, ~count, s, grant): an AOI22 and
-# an inverter ahead of the AND.
+# s & ~forced = NOR2(~s, forced): an inverter of s and a NOR2 beside the AND.
 # The pointer's update comes from an AOI, which no single input can mask: its
-# loads move to a masked copy, NAND(update, ~forced) and an inverter, made from
-# the spares nearest its driver, with ~forced = NAND(count, ~grant) beside it.
-# It takes its gates before the requests.
+# loads move to masked copies NOR2(~update, forced), with the inverter of the
+# update beside its driver.
+# forced = count & ~grant is made once, beside the two registers, as
+# ~forced = NAND2(count, ~grant) from A0's own inverter of the count's QN and
+# the grant's QN, each of which gains one short load, and two inverters in the
+# same place drive forced to the masks west and east of the median mask.
+# The masks stand 10 to 15 um from the nearest spares and up to 150 um apart,
+# so each long wire has an x1 driver of its own and few loads: a single
+# inverter driving all four request masks took 205 ps at SS (33 fF).
 set count_flop [find_flop {u_completion_writer.record_pending_count[2]}]
 set grant_flop [find_flop u_write_arbiter.record_grant]
 
 puts "Record priority"
-
-# The two registers' A0 nets already carry the completion writer's and the
-# arbiter's own paths through x1 flops, and the masks' loads and wires on them
-# cost those paths up to 190 ps at SS. The masks take copies instead, from a
-# spare inverter beside each register, so that each A0 net gains one short load,
-# and each mask inverts the count again beside itself.
-set count_high [gate inv [centre $count_flop] [list [[$count_flop findITerm QN] getNet]] b0_count_high]
-set grant_high [gate inv [centre $grant_flop] [list [[$grant_flop findITerm QN] getNet]] b0_grant_high]
 
 set requests {}
 foreach engine {0 1 2 3} {
@@ -297,37 +314,76 @@ foreach engine {0 1 2 3} {
 }
 set update [find_net u_write_arbiter.write_pointer_update]
 
-set mask_nands {}
+proc mean_point { points } {
+  return [list [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }] \
+    [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]]
+}
+
+# Where each mask stands: the AND input that it takes, or the update's driver
+set masks {}
 foreach net [concat [list $update] $requests] name {pointer_update engine0_request engine1_request engine2_request engine3_request} {
   set input [maskable_input $net]
   if { $input != "" } {
-    set point [centre [$input getInst]]
+    lappend masks [list $name $net $input [centre [$input getInst]]]
+  } else {
+    lappend masks [list $name $net "" [centre [driver_of $net]]]
+  }
+}
+
+set register_point [mean_point [list [centre $count_flop] [centre $grant_flop]]]
+set not_forced [gate nand $register_point \
+  [list [inverted_net [[$count_flop findITerm QN] getNet]] [[$grant_flop findITerm QN] getNet]] \
+  b0_record_not_forced]
+
+# The mask farthest from the registers, at engine 3's request 85 um east of
+# them, lies on the arbiter's pointer path, and through two inverters its
+# forced came 78 ps late at SS. It takes forced in two gates from the count's
+# own QN instead, NOR2(~count, grant) beside the registers, driven over the
+# distance by the cluster's XOR2x2 with its other input tied low, the one x2
+# spare, as a buffer.
+set far_index -1
+set far_distance 0
+set index 0
+foreach mask $masks {
+  set here [distance $register_point [lindex $mask 3]]
+  if { $here > $far_distance } {
+    set far_index $index
+    set far_distance $here
+  }
+  incr index
+}
+set far_forced [gate nor $register_point \
+  [list [[$count_flop findITerm QN] getNet] [inverted_net [[$grant_flop findITerm QN] getNet]]] \
+  b0_record_forced_far_source]
+set far_forced [gate buf $register_point [list $far_forced] b0_record_forced_far]
+
+set xs [lsort -integer [lmap mask [lreplace $masks $far_index $far_index] { lindex $mask 3 0 }]]
+set median [lindex $xs [expr { ([llength $xs] - 1) / 2 }]]
+set forced_west [gate inv $register_point [list $not_forced] b0_record_forced]
+set forced_east [gate inv $register_point [list $not_forced] b0_record_forced_b]
+
+set index 0
+foreach mask $masks {
+  lassign $mask name net input point
+  set forced [expr { [lindex $point 0] <= $median ? $forced_west : $forced_east }]
+  if { $index == $far_index } {
+    set forced $far_forced
+  }
+  incr index
+  if { $input != "" } {
     set source [$input getNet]
-    set count_low [gate inv $point [list $count_high] b0_${name}_count_low]
-    set aoi [take_near aoi22 $point]
-    set masked_n [new_net b0_${name}_n]
-    join_pin $aoi A1 $source
-    join_pin $aoi A2 $count_low
-    join_pin $aoi B1 $source
-    join_pin $aoi B2 $grant_high
-    set held [$aoi isDoNotTouch]
-    $aoi setDoNotTouch 0
-    [$aoi findITerm Y] connect $masked_n
-    $aoi setDoNotTouch $held
-    puts [format "  %-24s %s (AOI22), %.1f um from its point" b0_${name}_n [$aoi getName] \
-      [distance $point [centre $aoi]]]
-    set masked [gate inv $point [list $masked_n] b0_${name}]
+    set source_n [gate inv $point [list $source] b0_${name}_source_n]
+    set masked [gate nor $point [list $source_n $forced] b0_${name}]
     join_pin [$input getInst] [[$input getMTerm] getName] $masked
     puts "  [$net getName]: masked at [[$input getInst] getName]/[[$input getMTerm] getName]"
   } else {
-    set point [centre [driver_of $net]]
-    set nand_out [gate nand $point [list $net ""] b0_${name}_n]
-    set nand [driver_of $nand_out]
+    set net_n [gate inv $point [list $net] b0_${name}_n]
+    set inverter [driver_of $net_n]
     set loads [lmap iterm [$net getITerms] {
-      expr { [$iterm isInputSignal] && [$iterm getInst] != $nand ? $iterm : [continue] }
+      expr { [$iterm isInputSignal] && [$iterm getInst] != $inverter ? $iterm : [continue] }
     }]
-    # An x1 inverter takes up to three of the loads; with more, the loads
-    # farther east go to a second inverter beside them.
+    # An x1 NOR2 takes up to three of the loads; with more, the loads farther
+    # east go to a second NOR2 beside them.
     set loads [lsort -integer -index 0 [lmap iterm $loads { list [lindex [centre [$iterm getInst]] 0] $iterm }]]
     set groups [list [lrange $loads 0 2]]
     if { [llength $loads] > 3 } {
@@ -337,10 +393,8 @@ foreach net [concat [list $update] $requests] name {pointer_update engine0_reque
     set suffix ""
     foreach group $groups {
       set members [lmap entry $group { lindex $entry 1 }]
-      set points [lmap iterm $members { centre [$iterm getInst] }]
-      set group_point [list [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }] \
-        [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]]
-      set masked [gate inv $group_point [list $nand_out] b0_${name}${suffix}]
+      set group_point [mean_point [lmap iterm $members { centre [$iterm getInst] }]]
+      set masked [gate nor $group_point [list $net_n $forced] b0_${name}${suffix}]
       foreach iterm $members {
         $iterm disconnect
         $iterm connect $masked
@@ -349,18 +403,6 @@ foreach net [concat [list $update] $requests] name {pointer_update engine0_reque
       puts "  [$net getName]: [llength $members] loads moved to [$masked getName]"
       set suffix _b
     }
-    lappend mask_nands $nand
-  }
-}
-if { [llength $mask_nands] > 0 } {
-  # ~forced is made beside the registers from the grant's own QN and the count's
-  # own inverter, one short load more on each, and its single x1 NAND drives
-  # the long wire to the masks
-  set grant_low [[$grant_flop findITerm QN] getNet]
-  set not_forced [gate nand [centre $grant_flop] [list [inverted_net [[$count_flop findITerm QN] getNet]] $grant_low] \
-    b0_record_not_forced]
-  foreach inst $mask_nands {
-    join_pin $inst [lindex [input_pins $inst] 1] $not_forced
   }
 }
 
