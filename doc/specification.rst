@@ -1080,25 +1080,35 @@ The A0 flops have only an inverted output, and in the A0 synthesis netlist an in
 gives the true ``record_grant`` and ``record_pending_count[2]``, so both polarities are at hand.
 The layout of B0 (``flow/b0_respin.tcl``) takes each gate from the free spare nearest the point
 where it is needed, so that the x1 spares drive short wires. An engine request is driven by an
-AND gate in the routed A0 netlist, and it is masked at that gate's input with the most setup slack
-(191 to 267 ps at placement estimates), not at its output, so that the path from
+AND tree in the routed A0 netlist, and it is masked at the input of that tree with the most setup
+slack (197 to 303 ps at placement estimates), not at its output, so that the path from
 ``mesh_wrreq_ready`` through the request keeps its A0 wires and delay. The masked input ``s``
-becomes ``s & (~record_pending_count[2] | record_grant)``, the inverse of an AOI22, whose inputs
-come straight from the two registers. The pointer's update comes from an AOI gate, which no single
-input can mask, so its loads move to a NAND2 and an inverter beside it. These are the cells of the
-layout, from the respin's log.
+becomes ``NOR2(~s, record_forced)``, an inverter and a NOR2 beside the gate that it feeds. The
+pointer's update comes from an AOI gate, which no single input can mask, so its loads move to two
+NOR2 gates beside them, fed by an inverter of the update. ``~record_forced`` is made once, by a
+NAND2 beside the two registers, and two inverters there drive ``record_forced`` to the near masks.
+Engine 3's mask stands about 85 um east of the registers, and with its forced through those
+inverters B0's pointer path missed setup by 58 to 78 ps at SS in flat timing, so it takes
+``record_forced`` in two gates from the count's own QN: ``NOR2(~record_pending_count[2],
+record_grant)`` beside the registers, driven over the distance by the cluster's XOR2x2, the one x2
+spare, with its other input tied low as a buffer. These are the cells of the layout, from the
+respin's log.
 
 .. list-table::
    :header-rows: 1
 
    * - Function
      - Cells
-   * - ``~record_forced``, from ``record_pending_count[2]`` and the inverted ``record_grant``
-     - 1 NAND2
+   * - ``~record_forced``, from the true ``record_pending_count[2]`` and the inverted
+       ``record_grant``, and ``record_forced`` from it for the near masks
+     - 1 NAND2, 2 inverters
+   * - ``record_forced`` for engine 3's mask, from the inverted count and the true grant, and
+       its buffer
+     - 1 NOR2, 1 XOR2x2
    * - ``write_pointer_update & ~record_forced``, which takes the update's loads
-     - 1 NAND2, 1 INV
-   * - four engine requests, each masked at an input of its AND gate
-     - 3 AOI22 and 1 NAND2, 4 inverters
+     - 2 NOR2, 1 INV
+   * - four engine requests, each masked at an input of its AND tree
+     - 4 NOR2, 4 inverters
    * - ``control_hint_off``
      - 1 SDFHx1
    * - its next state, ``control_write ? reg_wdata[1] : control_hint_off & rst_n``
@@ -1112,15 +1122,17 @@ layout, from the respin's log.
    * - ``wrreq_hint_next & ~control_hint_off_stage``
      - 1 NAND2, 1 INV
    * - total
-     - 28 gates (6 NAND2, 4 AOI22, 1 NOR2 and 17 inverters) and two SDFHx1, no clock gate
+     - 33 gates (4 NAND2, 8 NOR2, 1 AOI22, 1 XOR2x2 and 19 inverters) and two SDFHx1, no clock
+       gate
 
 A top cluster holds two NAND2, two NOR2 and two inverters and one each of the other kinds. A NOR2
 with one input tied low can serve as an inverter and an AOI22 with one pair tied low as a NAND2,
-and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer. The 11 gates at
-the write arbiter come from five clusters, the flop and its 7 gates from three near the register
-block, the stage from one halfway, the hint gate from one at the port, and the 8 inverters that
-carry the bit from clusters along the strip, each driving at most 60 um of wire. These are the
-cells of the respin's log for the layouts of release 1.1. Neither flop needs a clock gate, so both stay on
+and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer. The 16 gates of
+the record priority come from six clusters, five of them at the masks and one beside the two
+registers, the flop and its 7 gates from three near the register block, the stage from one
+halfway, the hint gate from one at the port, and the 8 inverters that carry the bit from clusters
+along the strip, each driving at most 60 um of wire. These are the cells of the respin's log for
+the layouts of release 1.1. Neither flop needs a clock gate, so both stay on
 their spares' ungated leaves (design review, R19), and each keeps its place in its scan chain.
 
 What stays as in A0

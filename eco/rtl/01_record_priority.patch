@@ -7,8 +7,7 @@ its own grant cycle: it cannot be granted twice in a row, and masking the engine
 would leave the port idle and stretch the engines' wait.
 
 Each change sits on a net that A0 keeps for it, so that the layout can make it from the top's
-spare cells: one NAND2 for the inverted force (record_pending_count[2] with the inverted output of
-record_grant), then a NAND2 and an inverter on each of the five masked nets, 11 gates in all.
+spare cells; the specification's section on spare cells lists the 16 gates that the layout uses.
 
 Hunks
   dma_completion_writer.sv
