@@ -47,7 +47,7 @@ in the top.
    * - ``dma_frontend``
      - ``u_frontend``
      - 19,000
-     - 16,922
+     - 16,980
      - 6 ``fakeram7_64x256`` (1RW)
      - 52%
    * - ``dma_top``
@@ -58,8 +58,10 @@ in the top.
      - set by the floorplan
 
 The first estimate was about 117,000 cells and 70 SRAMs. Synthesis of the frozen RTL gives
-about 170,000 cells (169,871: four engines of 34,491, the front end's 16,922 and the top's
-14,985), with the same 70 SRAMs. Most of the difference is in the engines. Their datapath width
+about 170,000 cells (169,929: four engines of 34,491, the front end's 16,980 and the top's
+14,985), with the same 70 SRAMs. Synthesis reads each level's func constraints, and the front end
+came out 58 cells larger (16,922 before) once they derated the SRAMs' checks and gave the outputs
+a minimum load (release 1.1). Most of the difference is in the engines. Their datapath width
 ``DATAPATH_BYTES`` lives in ``dma_pkg`` and stays at 64, although 32 would roughly halve the
 rotator and the CRC fold, because the function asks for a CRC32C folded at 64 bytes per cycle and
 a rotator across the whole 64-byte line, so that each engine copies one line per cycle (76.8 GB/s
