@@ -1093,8 +1093,11 @@ Engine 3's mask stands about 85 um east of the registers, and with its forced th
 inverters B0's pointer path missed setup by 58 to 78 ps at SS in flat timing, so it takes
 ``record_forced`` in two gates from the count's own QN: ``NOR2(~record_pending_count[2],
 record_grant)`` beside the registers, driven over the distance by the cluster's XOR2x2, the one x2
-spare, with its other input tied low as a buffer. These are the cells of the layout, from the
-respin's log.
+spare, with its other input tied low as a buffer. The hint register's AOI22 takes the data bit
+from a spare inverter of its own beside the bridge's data register: A0 makes that bit with an
+INVxp33 there, 55 um from the hint register's cluster, and with the AOI22 hung on its wire the
+net and its other load went over the slew limit at SS (432 ps against 320 ps in the first sign-off
+run of release 1.1's B0). These are the cells of the layout, from the respin's log.
 
 .. list-table::
    :header-rows: 1
@@ -1113,8 +1116,9 @@ respin's log.
      - 4 NOR2, 4 inverters
    * - ``control_hint_off``
      - 1 SDFHx1
-   * - its next state, ``control_write ? reg_wdata[1] : control_hint_off & rst_n``
-     - 1 NOR2, 1 AOI22, 1 INV
+   * - its next state, ``control_write ? reg_wdata[1] : control_hint_off & rst_n``, with the
+       data bit made again beside the bridge's data register
+     - 1 NOR2, 1 AOI22, 2 inverters
    * - read-back into bit 1 of the read data
      - 2 NAND2, 2 inverters
    * - ``control_hint_off_stage``, about halfway along the strip
@@ -1124,14 +1128,14 @@ respin's log.
    * - ``wrreq_hint_next & ~control_hint_off_stage``
      - 1 NAND2, 1 INV
    * - total
-     - 33 gates (4 NAND2, 8 NOR2, 1 AOI22, 1 XOR2x2 and 19 inverters) and two SDFHx1, no clock
+     - 34 gates (4 NAND2, 8 NOR2, 1 AOI22, 1 XOR2x2 and 20 inverters) and two SDFHx1, no clock
        gate
 
 A top cluster holds two NAND2, two NOR2 and two inverters and one each of the other kinds. A NOR2
 with one input tied low can serve as an inverter and an AOI22 with one pair tied low as a NAND2,
 and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer. The 16 gates of
 the record priority come from six clusters, five of them at the masks and one beside the two
-registers, the flop and its 7 gates from three near the register block, the stage from one
+registers, the flop and its 8 gates from four near the register block and its bridge, the stage from one
 halfway, the hint gate from one at the port, and the 8 inverters that carry the bit from clusters
 along the strip, each driving at most 60 um of wire. These are the cells of the respin's log for
 the layouts of release 1.1. Neither flop needs a clock gate, so both stay on

@@ -415,7 +415,8 @@ foreach mask $masks {
 set control_write [find_net u_register_block.control_write]
 set enable_flop [find_flop u_register_block.cfg_enable]
 set reset_net [inverted_net [[[find_flop u_reset_control.top_rst_n] findITerm QN] getNet]]
-set data_high [inverted_net [[[find_flop {u_register_bridge.request_data[1]}] findITerm QN] getNet]]
+set data_flop [find_flop {u_register_bridge.request_data[1]}]
+set data_low [[$data_flop findITerm QN] getNet]
 
 # The register's decode of CONTROL is the one input of the write strobe's AND
 # that an AND of the address bits drives: the others are the write bit and the
@@ -466,6 +467,12 @@ puts "  reset taken from [$reset_net getName] at [$reset_high getName]"
 set aoi [take_near aoi22 $flop_point]
 set next_n [new_net b0_hint_off_next_n]
 join_pin $aoi A1 $control_write
+# The bit's true value in A0 comes from an INVxp33 beside the bridge register,
+# 55 um west of the hint register's spares; hung on that wire, the AOI22 took
+# it and its other load over the slew limit at SS (432 ps against 320 in
+# release 1.1's call). A spare inverter beside the bridge register makes the
+# value again and drives the long wire alone.
+set data_high [gate inv [centre $data_flop] [list $data_low] b0_hint_off_data]
 join_pin $aoi A2 $data_high
 join_pin $aoi B1 $keep_clear
 join_pin $aoi B2 $reset_high
