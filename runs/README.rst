@@ -46,10 +46,28 @@ spares, most flops (trial)     dma_top        global route  -43.2     -        -
 spares, fewest flops (trial)   dma_engine     GDS, --only   +3.0      0        +18.5     5          -     -
 spares, fewest flops (trial)   dma_frontend   GDS, --only   +13.9     0        +16.3     3          -     -
 spares, fewest flops (trial)   dma_top        global route  -88.9     -        -         14         -     -
+HB cells freed (trial)         dma_engine     GDS, --only   +3.4      0        +16.6     -          -     6,658
+HB cells freed (trial)         dma_frontend   GDS, --only   +8.2      0        +13.9     -          -     3,340
+one call (dccab64)             dma_engine     GDS, sign-off +2.2      0        +17.9     6          0     6,812
+one call (dccab64)             dma_frontend   GDS, sign-off +7.9      0        +17.2     3          0     3,439
+one call (dccab64)             dma_top        GDS, sign-off +38.2     0        +17.2     1          0     4,725
+one call (dccab64)             dma_top_b0     GDS, flat     -58.1     -252.1   +18.1     0 (ECO)    -     4,725
+B0 masks, upstream (trial)     dma_top_b0     GDS, flat     -112.3    -1,034.0 +18.1     0 (ECO)    -     4,725
+B0 masks, NOR2 (trial)         dma_top_b0     GDS, flat     -78.1     -483.6   -         0 (ECO)    -     4,725
+call of ea83542                dma_engine     GDS, sign-off +2.2      0        +17.9     6          0     6,812
+call of ea83542                dma_frontend   GDS, sign-off +7.9      0        +17.2     3          0     3,439
+call of ea83542                dma_top        GDS, sign-off +38.2     0        +17.2     1          0     4,725
+call of ea83542, slew fail     dma_top_b0     GDS, sign-off +8.9      0        +17.2     0 (ECO)    0     4,725
+B0 hint data inverter (dev)    dma_top_b0     GDS, --only   +8.1      0        +17.2     0 (ECO)    -     4,725
+release 1.1 (b1fc060)          dma_engine     GDS, sign-off +2.2      0        +17.9     6          0     6,812
+release 1.1 (b1fc060)          dma_frontend   GDS, sign-off +7.9      0        +17.2     3          0     3,439
+release 1.1 (b1fc060)          dma_top        GDS, sign-off +38.2     0        +17.2     1          0     4,725
+release 1.1 (b1fc060)          dma_top_b0     GDS, sign-off +8.1      0        +17.2     0 (ECO)    0     4,725
 ============================== ============== ============= ========= ======== ========= ========== ===== ==========
 
 Area is the standard-cell area without macros. "tool" is the layout tool's timer on extracted
-wires, "--only" a sign-off run of the timing and electrical checks alone; the trials were made in
+wires, "--only" a sign-off run of the timing and electrical checks alone, "flat" the project's
+flat timing of B0 with the partitions' netlists (``make flat-timing-b0``, func SS; hold at FF); the trials were made in
 working copies and not kept (``10_release.rst``, ``11_open_items.rst``). Slack at global route is
 the layout tool's estimate at SS after that stage's repair. Hold at placement is with ideal clocks
 and before hold repair. For the routes, slack is the sign-off command's own at every corner and overflow is
@@ -75,3 +93,6 @@ writes it (``signoff run signoff/LEVEL.toml --record``), and later runs must sta
 - ``11_open_items.rst``: the ``make signoff`` call with the top and B0 in turn, the attempts on
   global-route overflow and on the spares after routing, and the cause of the hold differences
   between flat timing and the levels alone
+- ``12_release_1_1.rst``: release 1.1: derated SRAM checks, the minimum output load, spares at 2%
+  after routing, where the top's area grows, fixed top pins, B0's start and its masks, the call
+  and the release runs
