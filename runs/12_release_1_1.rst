@@ -353,6 +353,11 @@ Three calls came before it:
   checks passed (setup +8.1 ps, hold +17.2 ps), flat timing of B0 stayed at +4.4 ps and the XOR
   was empty. B0 now uses 34 spare gates.
 
+Release 1.1 is commit ``87c39a7`` (tag ``v1.1``): ``b1fc060``'s design, flow, constraints and
+checks, with the call's record in ``runs/signoff.csv`` and this record; ``git diff b1fc060
+87c39a7`` touches only the README, the run records and pictures, the integration notes, the record
+and ``signoff/pending``.
+
 Release runs
 ------------
 
