@@ -1078,26 +1078,26 @@ when the bit changes keeps its hint.
 Spare cells
 -----------
 
-The A0 flops have only an inverted output, and in the A0 synthesis netlist an inverter also
-gives the true ``record_grant`` and ``record_pending_count[2]``, so both polarities are at hand.
-The layout of B0 (``flow/b0_respin.tcl``) takes each gate from the free spare nearest the point
-where it is needed, so that the x1 spares drive short wires. An engine request is driven by an
-AND tree in the routed A0 netlist, and it is masked at the input of that tree with the most setup
-slack (197 to 303 ps at placement estimates), not at its output, so that the path from
-``mesh_wrreq_ready`` through the request keeps its A0 wires and delay. The masked input ``s``
-becomes ``NOR2(~s, record_forced)``, an inverter and a NOR2 beside the gate that it feeds. The
-pointer's update comes from an AOI gate, which no single input can mask, so its loads move to two
-NOR2 gates beside them, fed by an inverter of the update. ``~record_forced`` is made once, by a
-NAND2 beside the two registers, and two inverters there drive ``record_forced`` to the near masks.
-Engine 3's mask stands about 85 um east of the registers, and with its forced through those
-inverters B0's pointer path missed setup by 58 to 78 ps at SS in flat timing, so it takes
-``record_forced`` in two gates from the count's own QN: ``NOR2(~record_pending_count[2],
-record_grant)`` beside the registers, driven over the distance by the cluster's XOR2x2, the one x2
-spare, with its other input tied low as a buffer. The hint register's AOI22 takes the data bit
-from a spare inverter of its own beside the bridge's data register: A0 makes that bit with an
-INVxp33 there, 55 um from the hint register's cluster, and with the AOI22 hung on its wire the
-net and its other load went over the slew limit at SS (432 ps against 320 ps in the first sign-off
-run of release 1.1's B0). These are the cells of the layout, from the respin's log.
+The A0 flops have only an inverted output, and in the A0 synthesis netlist an inverter also gives
+the true ``record_grant`` and ``record_pending_count[2]``, so both polarities are at hand. The
+layout of B0 (``flow/b0_respin.tcl``) takes each gate from the free spare nearest the point where
+it is needed, so that the x1 spares drive short wires. An engine request is driven by an AND tree
+in the routed A0 netlist, and it is masked at the input of that tree with the most setup slack (197
+to 303 ps at placement estimates), not at its output, so that the path from ``mesh_wrreq_ready``
+through the request keeps its A0 wires and delay. The masked input ``s`` becomes ``NOR2(~s,
+record_forced)``, an inverter and a NOR2 beside the gate that it feeds. The pointer's update comes
+from an AOI gate, which no single input can mask, so its loads move to two NOR2 gates beside them,
+fed by an inverter of the update. ``~record_forced`` is made once, by a NAND2 beside the two
+registers, and two inverters there drive ``record_forced`` to the near masks. Engine 3's mask
+stands about 85 um east of the registers, and with its forced through those inverters B0's pointer
+path missed setup by 58 to 78 ps at SS in flat timing, so it takes ``record_forced`` in two gates
+from the count's own QN: ``NOR2(~record_pending_count[2], record_grant)`` beside the registers,
+driven over the distance by the cluster's XOR2x2, the one x2 spare, with its other input tied low
+as a buffer. The hint register's AOI22 takes the data bit from a spare inverter of its own beside
+the bridge's data register: A0 makes that bit with an INVxp33 there, 55 um from the hint register's
+cluster, and with the AOI22 hung on its wire the net and its other load went over the slew limit at
+SS (432 ps against 320 ps in B0's sign-off run of the ``ea83542`` call, run record Release 1.1,
+section The one call). These are the cells of the layout, from the respin's log.
 
 .. list-table::
    :header-rows: 1
