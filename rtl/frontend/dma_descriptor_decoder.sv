@@ -80,7 +80,7 @@ module dma_descriptor_decoder
       status = STATUS_DESCRIPTOR_COUNT;
     end else if (is_batch && (address_a[5:0] != 6'd0)) begin
       status = STATUS_LIST_ALIGN;
-    end else if (rcr && (record_address[4:0] != 5'd0)) begin
+    end else if (crav && (record_address[4:0] != 5'd0)) begin
       status = STATUS_RECORD_ALIGN;
     end else begin
       status = STATUS_SUCCESS;

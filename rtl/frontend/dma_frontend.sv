@@ -232,6 +232,7 @@ module dma_frontend
 
   // Lane busy from pick until its item leaves
   logic x_done;
+  logic a_dropped;
 
   for (genvar q = 0; q < WORK_QUEUES; q++) begin : g_busy
     always_ff @(posedge clk) begin
@@ -239,7 +240,7 @@ module dma_frontend
         busy[q] <= 1'b0;
       end else if (pick && grant[q]) begin
         busy[q] <= 1'b1;
-      end else if (x_done && (x_lane == 3'(q))) begin
+      end else if (x_done && (x_lane == 3'(q)) || a_dropped && (a_lane == 3'(q))) begin
         busy[q] <= 1'b0;
       end
     end
@@ -259,12 +260,16 @@ module dma_frontend
   assign r_move = r_valid;
   assign a_blocked = ((a_kind == KIND_QUEUE) && bank_busy[a_lane[2]])
                      || ((a_kind == KIND_CHILD) && beat_write);
-  assign a_free = !a_valid || a_move;
+  assign a_free = !a_valid || a_move || a_dropped;
+
+  // A queue pick held here is dropped once its queue or the device is disabled, and its descriptor
+  // stays queued, since only the read pops it. Batch children and list fetches go on.
+  assign a_dropped = a_valid && (a_kind == KIND_QUEUE) && !(device_enable && queue_enable[a_lane]);
 
   // A read leaves only when the read register will be free in the next cycle, so the SRAM data is
   // always taken the cycle after the read and never has to hold across a write. This limits the
   // pipeline to an item every two cycles, the rate of the two-beat dispatch bus.
-  assign a_move = a_valid && !a_blocked && !r_valid && d_free;
+  assign a_move = a_valid && !a_dropped && !a_blocked && !r_valid && d_free;
 
   read_register_free : assert property (@(posedge clk) disable iff (!rst_n) r_valid |-> d_free);
 
