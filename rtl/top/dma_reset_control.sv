@@ -1,7 +1,7 @@
 // Main-domain reset: synchronizer, staging to the partitions, port gating and mesh drain.
 // The synchronized reset passes a first stage, five middle stages and a last stage flop for each
-// partition. The ports close two edges after the first stage asserts and reopen one edge after the last
-// stage releases, so a descriptor taken just before they close still gets its response before the
+// partition. The ports close two edges after the first stage asserts and reopen one edge after every
+// stage has released, so a descriptor taken just before they close still gets its response before the
 // partitions enter reset. For MESH_DRAIN_CYCLES cycles after the release the engines may not issue
 // reads, while completions of reads from before the reset are accepted and dropped.
 module dma_reset_control
@@ -40,8 +40,10 @@ module dma_reset_control
   end
 
   // Port gating
+  // A pulse of a few edges can leave the first stage before it reaches the last, so every stage must
+  // read released before the ports open.
   always_ff @(posedge clk) begin
-    ports_open <= reset_first_n & top_rst_n;
+    ports_open <= reset_first_n & (&reset_middle_n) & top_rst_n;
   end
 
   // Mesh drain
