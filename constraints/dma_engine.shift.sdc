@@ -57,7 +57,7 @@ set_output_delay {*}$outside -max $budget [get_ports slot_free]
 set_output_delay {*}$outside -min 0 [get_ports slot_free]
 
 # Read requests
-set requests [get_ports {rdreq_valid rdreq_addr[*] rdreq_pasid[*] rdreq_line[*]}]
+set requests [get_ports {rdreq_valid rdreq_addr[*] rdreq_pasid[*] rdreq_line[*] rdreq_next_valid}]
 set_output_delay {*}$outside -max $budget $requests
 set_output_delay {*}$outside -min 0 $requests
 set_input_delay {*}$outside -max $fanout_budget [get_ports rdreq_grant]
@@ -71,7 +71,7 @@ set_input_delay {*}$outside -max $budget $completions
 set_input_delay {*}$outside -min 0 $completions
 
 # Write beats
-set writes [get_ports {wr_valid wr_addr[*] wr_data[*] wr_be[*] wr_pasid[*] wr_hint wr_last wr_nodata wr_internal wr_fault}]
+set writes [get_ports {wr_valid wr_addr[*] wr_data[*] wr_be[*] wr_pasid[*] wr_hint wr_last wr_nodata wr_internal wr_fault wr_next_valid}]
 set_output_delay {*}$outside -max $budget $writes
 set_output_delay {*}$outside -min 0 $writes
 set_input_delay {*}$outside -max $fanout_budget [get_ports wr_grant]

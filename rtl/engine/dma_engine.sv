@@ -24,6 +24,7 @@ module dma_engine
   output logic [63:6]  rdreq_addr,
   output logic [19:0]  rdreq_pasid,
   output logic [7:0]   rdreq_line,
+  output logic         rdreq_next_valid,
   input  logic         rdreq_grant,
 
   input  logic         rdcpl_valid,
@@ -41,6 +42,7 @@ module dma_engine
   output logic         wr_nodata,
   output logic         wr_internal,
   output logic         wr_fault,
+  output logic         wr_next_valid,
   input  logic         wr_grant,
 
   output logic         evt_valid,
@@ -492,18 +494,19 @@ module dma_engine
   logic        issue_stop;
   logic        request_free;
   logic        take_b;
+  logic        issue_ready;
   logic        issue_now;
   logic        issue_last;
   logic        fault_stop;
-  logic        fault_stop_slot;
   logic        head_move;
 
   assign issue_start = !issue_active & slot_valid[issue_slot] & !slot_issue_closed[issue_slot];
   assign issue_reads = slots[issue_slot].op != OP_NOP && slots[issue_slot].op != OP_FILL;
-  assign issue_stop = issue_active & fault_stop & fault_stop_slot == issue_slot;
+  assign issue_stop = issue_active & fault_stop;
   assign request_free = !rdreq_valid | rdreq_grant;
   assign take_b = issue_compare & issue_expect_b & issue_left_b != 15'd0;
-  assign issue_now = issue_active & !issue_stop & issue_enable_q & request_free & !lines_in_use[8];
+  assign issue_ready = issue_active & !issue_stop & issue_enable_q & !lines_in_use[8];
+  assign issue_now = issue_ready & request_free;
   assign issue_last = issue_now & !take_b & issue_left_a == 15'd1;
 
   assign issue_close = issue_start & !issue_reads | issue_last | issue_stop;
@@ -516,6 +519,7 @@ module dma_engine
       tail <= 8'd0;
       lines_in_use <= 9'd0;
       rdreq_valid <= 1'b0;
+      fault_stop <= 1'b0;
     end else begin
       if (issue_start && issue_reads) begin
         issue_active <= 1'b1;
@@ -533,6 +537,10 @@ module dma_engine
       if (request_free) begin
         rdreq_valid <= issue_now;
       end
+
+      // A fault in the item being issued stops its reads in the next cycle. The slot is compared
+      // ahead of the register, because issue_slot changes only when the active item closes.
+      fault_stop <= fault_now & retire_slot == issue_slot;
     end
   end
 
@@ -561,6 +569,9 @@ module dma_engine
       end
     end
   end
+
+  // Look-ahead for a grant in the next cycle
+  assign rdreq_next_valid = issue_ready;
 
   always_ff @(posedge clk) begin
     if (issue_now) begin
@@ -692,7 +703,9 @@ module dma_engine
   assign line_taken = emit & want_line;
   assign fault_now = line_taken & head_fault;
   assign discard_done = slot_issue_closed[retire_slot] & retire_count == slot_issued[retire_slot];
-  assign discard_move = advance & retire_active & retire_discard & head_valid & !discard_done;
+  // Discarded lines never enter the pipeline, so they drain while it stalls. The marked beat of a
+  // faulted item waits for this drain at the write register.
+  assign discard_move = retire_active & retire_discard & head_valid & !discard_done;
   assign head_move = line_taken | discard_move;
 
   assign suppress_write = retire_first_a & !slots[retire_slot].first_write;
@@ -732,9 +745,7 @@ module dma_engine
     if (!rst_n) begin
       retire_slot <= 1'b0;
       retire_active <= 1'b0;
-      fault_stop <= 1'b0;
     end else begin
-      fault_stop <= fault_now;
       if (retire_load) begin
         retire_active <= 1'b1;
       end
@@ -746,10 +757,6 @@ module dma_engine
   end
 
   always_ff @(posedge clk) begin
-    if (fault_now) begin
-      fault_stop_slot <= retire_slot;
-    end
-
     if (retire_load) begin
       retire_start <= 1'b1;
       retire_discard <= 1'b0;
@@ -961,8 +968,8 @@ module dma_engine
                                 slots[s0_token.late.slot].src_first,
                                 slots[s0_token.late.slot].src_last);
 
-  // The result units keep running while the write register waits for their result, with no
-  // new block entering, so a stall there cannot hold back the result it waits for.
+  // The result units also run while a pending event waits for their result, with no new block
+  // entering, so a stalled pipeline cannot hold back the result that the event waits for.
   logic crc_clk;
 
   dma_clock_gate u_crc_gate (
@@ -1102,6 +1109,7 @@ module dma_engine
   end
 
   logic         s3_valid;
+  logic         s3_plain_write;
   logic         s3_slot;
   logic         s3_marked;
   logic         s3_nodata;
@@ -1112,8 +1120,11 @@ module dma_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_plain_write <= 1'b0;
     end else if (advance) begin
       s3_valid <= s2_valid & (s2_token.write | s2_token.marked);
+      s3_plain_write <= s2_valid & s2_token.write & !s2_token.marked
+                        & slots[s2_token.slot].op != OP_BATCH_FETCH;
     end
   end
 
@@ -1143,7 +1154,8 @@ module dma_engine
 
   // Results
 
-  // Two items can have results out of their unit before either marked beat leaves.
+  // Each item holds its slot until its event is taken, so no more than two results or two events
+  // ever wait here, and a marked beat never waits for room.
   logic [1:0]       crc_count;
   logic [1:0][31:0] crc_result;
   logic [1:0]       compare_count;
@@ -1160,23 +1172,77 @@ module dma_engine
   logic        s3_event;
   logic        s3_blocked;
 
+  typedef struct packed {
+    logic slot;
+    logic crc;
+    logic compare;
+  } pending_t;
+
+  logic [1:0]  pending_valid;
+  pending_t    pending [2];
+  pending_t    pending_new;
+  logic        pending_slot;
+  logic        pending_crc;
+  logic        pending_compare;
+  logic        pending_load;
+  logic        pending_index;
+  logic        pending_ready;
+  logic        pending_move;
+
   assign s3_op = slots[s3_slot].op;
   assign s3_batch = s3_op == OP_BATCH_FETCH;
   assign s3_crc = s3_op == OP_CRC_GEN || s3_op == OP_COPY_CRC;
   assign s3_compare = s3_op == OP_COMPARE || s3_op == OP_COMPARE_PATTERN;
   assign s3_event = s3_marked & !s3_batch;
-  assign s3_blocked = s3_valid & s3_marked & (s3_crc & crc_count == 2'd0
-                                              | s3_compare & compare_count == 2'd0
-                                              | s3_event & evt_valid & !evt_take);
+
+  // The marked beat of a faulted item waits until the retire side has drained the item's
+  // outstanding lines, so its event, or the fault beat of a list fetch, follows every read of the
+  // item. The fault token is always the marked one.
+  assign s3_blocked = s3_valid & s3_fault & !slot_retire_done[s3_slot];
+
+  // Events waiting for their results
+  // The marked beat leaves without its results. Its event waits for them in a queue of two
+  // ahead of the event register.
+  assign pending_slot = pending[0].slot;
+  assign pending_crc = pending[0].crc;
+  assign pending_compare = pending[0].compare;
+  assign pending_ready = (!pending_crc | crc_count != 2'd0)
+                         & (!pending_compare | compare_count != 2'd0);
+  assign pending_move = pending_valid[0] & pending_ready & (!evt_valid | evt_take);
+  assign pending_load = advance & s3_valid & s3_event;
+  assign pending_index = pending_move ? pending_valid[1] : pending_valid[0];
+  assign pending_new = '{slot: s3_slot, crc: s3_crc, compare: s3_compare};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 2'b00;
+    end else begin
+      if (pending_move) begin
+        pending_valid <= {1'b0, pending_valid[1]};
+      end
+      if (pending_load) begin
+        pending_valid[pending_index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_move) begin
+      pending[0] <= pending[1];
+    end
+    if (pending_load) begin
+      pending[pending_index] <= pending_new;
+    end
+  end
 
   assign advance = (!wr_valid | wr_grant) & !s3_blocked;
-  assign crc_advance = advance | s3_blocked;
-  assign compare_advance = advance | s3_blocked;
+  assign crc_advance = advance | pending_valid[0] & pending_crc & crc_count == 2'd0;
+  assign compare_advance = advance | pending_valid[0] & pending_compare & compare_count == 2'd0;
 
   assign crc_push = crc_advance & crc_out_valid;
-  assign crc_pop = advance & s3_valid & s3_marked & s3_crc;
+  assign crc_pop = pending_move & pending_crc;
   assign compare_push = compare_advance & compare_out_valid;
-  assign compare_pop = advance & s3_valid & s3_marked & s3_compare;
+  assign compare_pop = pending_move & pending_compare;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1205,8 +1271,9 @@ module dma_engine
 
   // Output beat and completion event
 
-  logic s3_differ;
-  logic s3_page_fault;
+  logic [3:0] pending_op;
+  logic       pending_differ;
+  logic       pending_page_fault;
 
   // Event bits that never change are tied rather than held. The top takes the record address in
   // 32-byte units, so its low five bits are not kept.
@@ -1220,10 +1287,11 @@ module dma_engine
   assign evt_fault_addr = {event_fault_line, 6'd0};
   assign evt_cpl_addr = {event_record_line, 5'd0};
 
-  assign s3_differ = s3_compare & compare_result[0][32];
-  assign s3_page_fault = slot_fault[s3_slot] & !s3_differ;
   assign finish_batch = advance & s3_valid & s3_marked & s3_batch;
   assign output_slot = s3_slot;
+
+  // Look-ahead for a grant in the next cycle
+  assign wr_next_valid = s3_plain_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1233,7 +1301,7 @@ module dma_engine
       if (!wr_valid || wr_grant) begin
         wr_valid <= s3_valid & !s3_blocked;
       end
-      if (advance && s3_valid && s3_event) begin
+      if (pending_move) begin
         evt_valid <= 1'b1;
       end else if (evt_take) begin
         evt_valid <= 1'b0;
@@ -1267,30 +1335,61 @@ module dma_engine
     wr_data <= s3_data;
   end
 
+  assign pending_op = slots[pending_slot].op;
+  assign pending_differ = pending_compare & compare_result[0][32];
+  assign pending_page_fault = slot_fault[pending_slot] & !pending_differ;
+
   always_ff @(posedge clk) begin
-    if (advance && s3_valid && s3_event) begin
-      event_slot <= s3_slot;
-      event_fault <= s3_page_fault;
+    if (pending_move) begin
+      event_slot <= pending_slot;
+      event_fault <= pending_page_fault;
       // A faulted descending move reports result 1, which tells software that the top of the
       // buffer was copied and the bottom was not.
-      event_result <= s3_differ | s3_page_fault & slots[s3_slot].desc;
-      if (s3_differ) begin
+      event_result <= pending_differ | pending_page_fault & slots[pending_slot].desc;
+      if (pending_differ) begin
         evt_bytes <= compare_result[0][31:0];
-      end else if (s3_page_fault) begin
-        evt_bytes <= 32'(slot_fault_bytes[s3_slot]);
-      end else if (s3_op == OP_NOP) begin
+      end else if (pending_page_fault) begin
+        evt_bytes <= 32'(slot_fault_bytes[pending_slot]);
+      end else if (pending_op == OP_NOP) begin
         evt_bytes <= 32'd0;
       end else begin
-        evt_bytes <= 32'(slots[s3_slot].size);
+        evt_bytes <= 32'(slots[pending_slot].size);
       end
-      event_fault_line <= s3_page_fault ? slot_fault_line[s3_slot] : 58'd0;
-      evt_crc <= s3_crc ? crc_result[0] : 32'd0;
+      event_fault_line <= pending_page_fault ? slot_fault_line[pending_slot] : 58'd0;
+      evt_crc <= pending_crc ? crc_result[0] : 32'd0;
       // A fault writes a record whenever the record address is valid, even without a request
-      evt_record <= slots[s3_slot].record | (s3_page_fault & slots[s3_slot].record_valid);
-      event_record_line <= slots[s3_slot].cpl_addr;
-      evt_pasid <= slots[s3_slot].pasid;
-      evt_child <= slots[s3_slot].child;
+      evt_record <= slots[pending_slot].record
+                    | (pending_page_fault & slots[pending_slot].record_valid);
+      event_record_line <= slots[pending_slot].cpl_addr;
+      evt_pasid <= slots[pending_slot].pasid;
+      evt_child <= slots[pending_slot].child;
     end
   end
+
+`ifndef SYNTHESIS
+  // Post-reset checks
+  // They start at the first cycle with rst_n low, because a reset stage can read as released from
+  // an unknown power-up state before any reset has reached the flops.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  read_next_follows : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    rdreq_grant && rdreq_next_valid |=> rdreq_valid);
+
+  write_next_follows : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    wr_grant && wr_next_valid |=> wr_valid && !wr_last && !wr_nodata && !wr_internal);
+
+  pending_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(pending_load && pending_valid[1] && !pending_move));
+
+  crc_result_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(crc_push && !crc_pop && crc_count == 2'd2));
+
+  compare_result_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(compare_push && !compare_pop && compare_count == 2'd2));
+`endif
 
 endmodule

@@ -3,6 +3,12 @@ module tb_dma_engine;
   import dma_pkg::*;
 
   localparam int MEMORY_BYTES = 1 << 20;
+  localparam int PERIOD = 2;
+  // The engine's share of the 11 cycles from a completion to its write request. The top adds its
+  // input register, the registered grant and its output register.
+  localparam int ENGINE_LATENCY = 8;
+  // Reads of a slow line return no sooner than this many cycles after their grant
+  localparam int SLOW_CYCLES = 40;
   localparam logic [31:0] CRC_POLY = 32'h82F63B78;
 
   logic         clk = 1'b0;
@@ -17,6 +23,7 @@ module tb_dma_engine;
   logic [63:6]  rdreq_addr;
   logic [19:0]  rdreq_pasid;
   logic [7:0]   rdreq_line;
+  logic         rdreq_next_valid;
   logic         rdreq_grant;
   logic         rdcpl_valid;
   logic [7:0]   rdcpl_line;
@@ -32,6 +39,7 @@ module tb_dma_engine;
   logic         wr_nodata;
   logic         wr_internal;
   logic         wr_fault;
+  logic         wr_next_valid;
   logic         wr_grant;
   logic         evt_valid;
   logic [7:0]   evt_status;
@@ -61,6 +69,7 @@ module tb_dma_engine;
     .rdreq_addr(rdreq_addr),
     .rdreq_pasid(rdreq_pasid),
     .rdreq_line(rdreq_line),
+    .rdreq_next_valid(rdreq_next_valid),
     .rdreq_grant(rdreq_grant),
     .rdcpl_valid(rdcpl_valid),
     .rdcpl_line(rdcpl_line),
@@ -76,6 +85,7 @@ module tb_dma_engine;
     .wr_nodata(wr_nodata),
     .wr_internal(wr_internal),
     .wr_fault(wr_fault),
+    .wr_next_valid(wr_next_valid),
     .wr_grant(wr_grant),
     .evt_valid(evt_valid),
     .evt_status(evt_status),
@@ -90,12 +100,13 @@ module tb_dma_engine;
     .evt_take(evt_take)
   );
 
-  always #1 clk = ~clk;
+  always #(PERIOD / 2) clk = ~clk;
 
   // Memory seen by the engine, and the expected memory after every item
   logic [7:0] memory [MEMORY_BYTES];
   logic [7:0] expected [MEMORY_BYTES];
   bit         faulting [longint];
+  bit         slow [longint];
 
   typedef struct {
     logic [7:0]  status;
@@ -116,6 +127,8 @@ module tb_dma_engine;
   } internal_t;
 
   logic [511:0] items [$];
+  bit           item_alone [$];
+  bit           alone_pasid [logic [19:0]];
   completion_t  completions [$];
   internal_t    internals [$];
   int           errors = 0;
@@ -126,6 +139,7 @@ module tb_dma_engine;
   int           grant_percent = 100;
   int           return_percent = 60;
   longint       region = 64'h1000;
+  bit           alone = 1'b0;
 
   // Reference functions
   function automatic logic [31:0] crc32c(longint address, int length, logic [31:0] seed);
@@ -177,6 +191,10 @@ module tb_dma_engine;
     item[ITEM_PATTERN_UPPER_LSB +: 64] = pattern_upper;
     item[ITEM_CRC_SEED_LSB +: 32] = seed;
     items.push_back(item);
+    item_alone.push_back(alone);
+    if (alone) begin
+      alone_pasid[done.pasid] = 1'b1;
+    end
     if (op != OP_BATCH_FETCH) begin
       completions.push_back(done);
       events_expected++;
@@ -194,7 +212,8 @@ module tb_dma_engine;
     done.crc = 32'd0;
     done.record = 1'($urandom);
     done.cpl_addr = {$urandom, $urandom} & ~64'h1F;
-    done.pasid = 20'($urandom);
+    // The low byte counts items, so that reads and events can be matched to their item
+    done.pasid = {12'($urandom), 8'(items.size())};
     done.child = 4'($urandom);
     return done;
   endfunction
@@ -425,7 +444,8 @@ module tb_dma_engine;
       disp_data <= items[next_item][511:256];
       second_beat <= 1'b0;
       next_item <= next_item + 1;
-    end else if (started && next_item < items.size() && credits > 0) begin
+    end else if (started && next_item < items.size() && credits > 0
+                 && (!item_alone[next_item] || next_item == events_seen + fetch_ends_seen)) begin
       disp_valid <= 1'b1;
       disp_beat <= 1'b0;
       disp_data <= items[next_item][255:0];
@@ -439,11 +459,14 @@ module tb_dma_engine;
 
   // Mesh reads, returned out of order
   typedef struct {
-    longint     line_address;
-    logic [7:0] line;
+    longint      line_address;
+    logic [7:0]  line;
+    logic [19:0] pasid;
+    time         granted_at;
   } request_t;
 
   request_t outstanding [$];
+  time      returned_at = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -454,22 +477,39 @@ module tb_dma_engine;
         request_t request;
         request.line_address = longint'(rdreq_addr);
         request.line = rdreq_line;
+        request.pasid = rdreq_pasid;
+        request.granted_at = $time;
         outstanding.push_back(request);
       end
-      rdreq_grant <= rdreq_valid && !rdreq_grant && $urandom_range(99) < grant_percent;
+      // A granted engine is granted again only where it says that a request follows
+      rdreq_grant <= (rdreq_grant ? rdreq_next_valid : rdreq_valid)
+                     && $urandom_range(99) < grant_percent;
 
       rdcpl_valid <= 1'b0;
       if (outstanding.size() > 0 && $urandom_range(99) < return_percent) begin
         int       pick;
+        int       ready [$];
         request_t request;
-        pick = $urandom_range(outstanding.size() - 1);
-        request = outstanding[pick];
-        outstanding.delete(pick);
-        rdcpl_valid <= 1'b1;
-        rdcpl_line <= request.line;
-        rdcpl_status <= faulting.exists(request.line_address) ? MESH_PAGE_FAULT : MESH_OK;
-        for (int j = 0; j < 64; j++) begin
-          rdcpl_data[8 * j +: 8] <= memory[(request.line_address << 6) + j];
+        ready.delete();
+        foreach (outstanding[i]) begin
+          if (!slow.exists(outstanding[i].line_address)
+              || $time >= outstanding[i].granted_at + PERIOD * SLOW_CYCLES) begin
+            ready.push_back(i);
+          end
+        end
+        if (ready.size() > 0) begin
+          pick = ready[$urandom_range(ready.size() - 1)];
+          request = outstanding[pick];
+          outstanding.delete(pick);
+          rdcpl_valid <= 1'b1;
+          if (alone_pasid.exists(request.pasid)) begin
+            returned_at = $time;
+          end
+          rdcpl_line <= request.line;
+          rdcpl_status <= faulting.exists(request.line_address) ? MESH_PAGE_FAULT : MESH_OK;
+          for (int j = 0; j < 64; j++) begin
+            rdcpl_data[8 * j +: 8] <= memory[(request.line_address << 6) + j];
+          end
         end
       end
     end
@@ -526,7 +566,7 @@ module tb_dma_engine;
           end
         end
       end
-      wr_grant <= wr_valid && !wr_grant && $urandom_range(99) < grant_percent;
+      wr_grant <= (wr_grant ? wr_next_valid : wr_valid) && $urandom_range(99) < grant_percent;
 
       if (evt_valid && evt_take) begin
         completion_t want;
@@ -552,6 +592,83 @@ module tb_dma_engine;
       evt_take <= evt_valid && !evt_take && marked_granted > (evt_take ? 1 : 0)
                   && $urandom_range(99) < grant_percent;
     end
+  end
+
+  // Handshake and ordering checks
+  // A valid holds with its payload until its beat moves. An item's event, and the fault beat of a
+  // list fetch, come only after every read of the item has been granted and has returned. A
+  // marked data beat of an item that runs alone leaves within the engine's latency of its line.
+  bit            request_held = 1'b0;
+  bit            write_held = 1'b0;
+  bit            event_held = 1'b0;
+  bit            write_new = 1'b1;
+  bit            event_new = 1'b1;
+  logic [85:0]   request_payload;
+  logic [658:0]  write_payload;
+  logic [232:0]  event_payload;
+
+  function automatic bit reads_open(logic [19:0] pasid);
+    if (rdreq_valid && rdreq_pasid == pasid) begin
+      return 1'b1;
+    end
+    foreach (outstanding[i]) begin
+      if (outstanding[i].pasid == pasid) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (request_held && (rdreq_valid !== 1'b1
+                           || {rdreq_addr, rdreq_pasid, rdreq_line} !== request_payload)) begin
+        $error("read request changed before its grant");
+        errors++;
+      end
+      if (write_held && (wr_valid !== 1'b1
+                         || {wr_addr, wr_data, wr_be, wr_pasid, wr_hint, wr_last, wr_nodata,
+                             wr_internal, wr_fault} !== write_payload)) begin
+        $error("write beat changed before its grant");
+        errors++;
+      end
+      if (event_held && (evt_valid !== 1'b1
+                         || {evt_status, evt_result, evt_bytes, evt_fault_addr, evt_crc, evt_record,
+                             evt_cpl_addr, evt_pasid, evt_child} !== event_payload)) begin
+        $error("event changed before it was taken");
+        errors++;
+      end
+
+      if (evt_valid && event_new && reads_open(evt_pasid)) begin
+        $error("event of PASID %h raised while one of its reads is open", evt_pasid);
+        errors++;
+      end
+      if (wr_valid && write_new && wr_internal && wr_fault && reads_open(wr_pasid)) begin
+        $error("fetch fault beat of PASID %h raised while one of its reads is open", wr_pasid);
+        errors++;
+      end
+      if (wr_valid && write_new && wr_last && !wr_nodata && !wr_internal
+          && alone_pasid.exists(wr_pasid)) begin
+        int latency;
+        latency = int'(($time - returned_at) / PERIOD) - 1;
+        if (latency > ENGINE_LATENCY) begin
+          $error("marked beat of PASID %h came %0d cycles after its line, limit %0d", wr_pasid,
+                 latency, ENGINE_LATENCY);
+          errors++;
+        end
+      end
+    end
+
+    request_held <= rst_n && rdreq_valid && !rdreq_grant;
+    write_held <= rst_n && wr_valid && !wr_grant;
+    event_held <= rst_n && evt_valid && !evt_take;
+    write_new <= !wr_valid || wr_grant;
+    event_new <= !evt_valid || evt_take;
+    request_payload <= {rdreq_addr, rdreq_pasid, rdreq_line};
+    write_payload <= {wr_addr, wr_data, wr_be, wr_pasid, wr_hint, wr_last, wr_nodata, wr_internal,
+                      wr_fault};
+    event_payload <= {evt_status, evt_result, evt_bytes, evt_fault_addr, evt_crc, evt_record,
+                      evt_cpl_addr, evt_pasid, evt_child};
   end
 
   // Test list. Items run overlapped, so no item reads or writes bytes that an earlier item
@@ -691,6 +808,67 @@ module tb_dma_engine;
         move(a + 64'h2400 + 5, a + 64'h2400 + 40, 400);
         faulting[(a + 64'h2800) / 64 + 3] = 1'b1;
         move(a + 64'h2800 + 40, a + 64'h2800 + 39, 400);
+
+        // The lines after each fault return late, so the fault reaches the head with reads open
+        a = take_region(4096);
+        b = take_region(4096);
+        fill_random(a, 4096);
+        fill_random(b, 4096);
+        faulting[a / 64 + 1] = 1'b1;
+        for (int k = 2; k < 10; k++) begin
+          slow[a / 64 + k] = 1'b1;
+        end
+        move(a + 3, b + 7, 2000);
+        copy_crc(a + 10, b + 2048 + 20, 1000, 32'h2468ACE0);
+        a = take_region(4096);
+        b = take_region(4096);
+        fill_random(a, 4096);
+        fill_random(b, 4096);
+        copy_bytes(a + 5, b + 9, 1000);
+        flip(b + 9 + 40);
+        faulting[a / 64 + 3] = 1'b1;
+        for (int k = 4; k < 12; k++) begin
+          slow[a / 64 + k] = 1'b1;
+          slow[b / 64 + k] = 1'b1;
+        end
+        compare(a + 5, b + 9, 1000);
+      end
+      "latency": begin
+        alone = 1'b1;
+        a = take_region(1024);
+        b = take_region(1024);
+        fill_random(a, 1024);
+        fill_random(b, 1024);
+        move(a, b, 64);
+        copy_crc(a + 64, b + 64, 64, 32'd0);
+        move(a + 128 + 5, b + 128 + 9, 40);
+        copy_crc(a + 192 + 7, b + 192 + 7, 50, 32'h12345678);
+        copy_crc(a + 256 + 2, b + 256 + 30, 20, 32'hFFFFFFFF);
+        alone = 1'b0;
+      end
+      "stream": begin
+        for (int i = 0; i < 60; i++) begin
+          int size;
+          size = 1 + $urandom_range(150);
+          a = take_region(256);
+          b = take_region(256);
+          fill_random(a, 256);
+          fill_random(b, 256);
+          case ($urandom_range(5))
+            0: crc_gen(a + $urandom_range(63), size, $urandom);
+            1: copy_crc(a + $urandom_range(63), b + $urandom_range(63), size, $urandom);
+            2: begin
+              copy_bytes(a + 9, b + 40, size);
+              if (size > 1 && $urandom_range(1) == 0) begin
+                flip(b + 40 + $urandom_range(size - 1));
+              end
+              compare(a + 9, b + 40, size);
+            end
+            3: compare_pattern(a + $urandom_range(63), size, {$urandom, $urandom});
+            4: nop();
+            default: move(a + $urandom_range(63), b + $urandom_range(63), size);
+          endcase
+        end
       end
       "batch": begin
         a = take_region(4096);
@@ -702,6 +880,13 @@ module tb_dma_engine;
         batch_fetch(a + 2048, 8);
         faulting[(a + 3072) / 64] = 1'b1;
         batch_fetch(a + 3072, 4);
+        b = take_region(1024);
+        fill_random(b, 1024);
+        faulting[b / 64 + 2] = 1'b1;
+        for (int k = 3; k < 12; k++) begin
+          slow[b / 64 + k] = 1'b1;
+        end
+        batch_fetch(b, 12);
         b = take_region(256);
         move(a + 5, b + 30, 100);
       end
@@ -726,7 +911,7 @@ module tb_dma_engine;
     if ($value$plusargs("test=%s", name)) begin
       tests.push_back(name);
     end else begin
-      tests = '{"copy", "sweep", "fill", "compare", "crc", "fault", "batch"};
+      tests = '{"copy", "sweep", "fill", "compare", "crc", "fault", "batch", "latency", "stream"};
     end
 
     for (int i = 0; i < MEMORY_BYTES; i++) begin
