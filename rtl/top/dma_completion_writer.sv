@@ -1,8 +1,9 @@
 // Completion-record writer: takes completion events from the engines and the front end and queues their
 // records for the write arbiter. An engine's event is taken only after that engine's marked beat for the
 // item has been granted, which we track with a count of granted marked beats per engine, so a record never
-// overtakes its data. Front-end events never wait. Taking an engine event of a batch child pulses cpl_done
-// to the front end, whether or not a record is written.
+// overtakes its data. Front-end events never wait. A batch child's engine event, whether or not it writes
+// a record, is reported to the front end on cpl_done once every beat that was in the write port's output
+// buffer when the event was taken has been accepted, so a fenced child never reads ahead of that data.
 module dma_completion_writer
   import dma_pkg::*;
 (
@@ -40,6 +41,11 @@ module dma_completion_writer
   input  logic [3:0]        marked_grant,
   output logic [3:0]        marked_full,
 
+  // Write port's output buffer
+  input  logic              port_valid,
+  input  logic              port_ready,
+  input  logic              skid_held,
+
   // Batch child done
   output logic              cpl_done_valid,
   output logic [3:0]        cpl_done_child,
@@ -55,6 +61,7 @@ module dma_completion_writer
 );
 
   localparam int RECORD_SLOTS = 4;
+  localparam int DONE_SLOTS = 4;
 
   typedef struct packed {
     logic [19:0] pasid;
@@ -78,6 +85,16 @@ module dma_completion_writer
   logic [3:0]     child_of_batch;
   logic           queue_room;
   logic [2:0]     record_pending_count;
+  logic           done_push;
+  logic           done_pop;
+  logic           done_room;
+  logic           port_accept;
+  logic [1:0]     port_beats;
+  logic [2:0]     done_count;
+  logic [2:0]     done_index;
+  logic [DONE_SLOTS-1:0][1:0] done_wait;
+  logic [DONE_SLOTS-1:0][3:0] done_child;
+  logic [DONE_SLOTS-1:0]      done_ok;
 
   record_t        taken;
   logic [3:0]     taken_child;
@@ -129,7 +146,8 @@ module dma_completion_writer
 
   // Take decision, a cycle ahead and never twice in a row from one source. The taken event holds
   // its fields in the next cycle, so whether it writes a record is known here and registered.
-  assign eligible = source_valid & {1'b1, marked_ready} & ~take & (~source_writes | {5{queue_room}});
+  assign eligible = source_valid & {1'b1, marked_ready} & ~take & (~source_writes | {5{queue_room}})
+                    & ~({1'b0, child_of_batch} & {5{~done_room}});
 
   dma_rotating_pick #(
     .WIDTH(5)
@@ -170,14 +188,47 @@ module dma_completion_writer
   end
 
   // Batch child done
+  // Each taken child waits in a short queue with the number of beats still ahead of it in the port's
+  // output buffer, and leaves the head once they have all been accepted.
+  assign done_push = |(evt_take & child_of_batch);
+  assign done_pop = (done_count != 3'd0) & (done_wait[0] == 2'd0);
+  assign done_room = ({1'b0, done_count} + 4'(done_push)) < 4'(DONE_SLOTS);
+  assign port_accept = port_valid & port_ready;
+  assign port_beats = 2'(port_valid) + 2'(skid_held) - 2'(port_accept);
+  assign done_index = done_count - 3'(done_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_count <= '0;
+    end else begin
+      done_count <= done_count + 3'(done_push) - 3'(done_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DONE_SLOTS; i++) begin
+      if (done_push && done_index == 3'(i)) begin
+        done_wait[i] <= port_beats;
+        done_child[i] <= taken_child;
+        done_ok[i] <= (taken.status == STATUS_SUCCESS);
+      end else if (done_pop && i < DONE_SLOTS - 1) begin
+        done_wait[i] <= done_wait[i + 1] - 2'(port_accept && done_wait[i + 1] != 2'd0);
+        done_child[i] <= done_child[i + 1];
+        done_ok[i] <= done_ok[i + 1];
+      end else if (port_accept && done_wait[i] != 2'd0) begin
+        done_wait[i] <= done_wait[i] - 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_done_valid <= 1'b0;
     end else begin
-      cpl_done_valid <= |(evt_take & child_of_batch);
+      cpl_done_valid <= done_pop;
     end
-    cpl_done_child <= taken_child;
-    cpl_done_ok <= (taken.status == STATUS_SUCCESS);
+    cpl_done_child <= done_child[0];
+    cpl_done_ok <= done_ok[0];
   end
 
   // Record queue, shifting toward the head at slot 0
@@ -239,6 +290,9 @@ module dma_completion_writer
 
   record_queue_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(push && !pop && (record_pending_count == 3'(RECORD_SLOTS))));
+
+  done_queue_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(done_push && !done_pop && (done_count == 3'(DONE_SLOTS))));
 
   record_queue_occupied : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(pop && (record_pending_count == 3'd0)));

@@ -1,6 +1,7 @@
 // Read request arbiter: round robin over the engines onto the mesh read request port.
-// A grant is decided a cycle ahead from the engines' registered valids, is held in a flop, and never goes
-// to the engine granted in the current cycle, whose next request is not visible yet. Granted requests
+// A grant is decided a cycle ahead from the engines' registered valids and is held in a flop. The engine
+// granted in the current cycle, whose next request is not visible yet, is granted again only when it
+// says that a request will follow. Granted requests
 // are merged by AND-OR into a two-entry output buffer, and a grant is only given when the buffer will
 // have room for it even if the mesh stops taking beats.
 module dma_read_arbiter (
@@ -13,6 +14,7 @@ module dma_read_arbiter (
   input  logic [3:0][57:0]  rdreq_addr,
   input  logic [3:0][19:0]  rdreq_pasid,
   input  logic [3:0][7:0]   rdreq_line,
+  input  logic [3:0]        rdreq_next_valid,
   output logic [3:0]        rdreq_grant,
 
   // Mesh read request port
@@ -45,7 +47,7 @@ module dma_read_arbiter (
   logic        skid_clk;
 
   // Grant decision
-  assign request = rdreq_valid & ~rdreq_grant;
+  assign request = rdreq_grant & rdreq_next_valid | ~rdreq_grant & rdreq_valid;
 
   dma_rotating_pick #(
     .WIDTH(4)

@@ -72,6 +72,7 @@ module dma_top (
   logic [3:0][57:0]  rdreq_addr;
   logic [3:0][19:0]  rdreq_pasid;
   logic [3:0][7:0]   rdreq_line;
+  logic [3:0]        rdreq_next_valid;
   logic [3:0]        rdreq_grant;
 
   // Read-completion broadcast
@@ -98,7 +99,9 @@ module dma_top (
   logic [3:0]        wr_nodata;
   logic [3:0]        wr_internal;
   logic [3:0]        wr_fault;
+  logic [3:0]        wr_next_valid;
   logic [3:0]        wr_grant;
+  logic              skid_held;
 
   // Engine completion events
   logic [3:0]        evt_valid;
@@ -255,6 +258,7 @@ module dma_top (
     .rdreq_addr(rdreq_addr[0]),
     .rdreq_pasid(rdreq_pasid[0]),
     .rdreq_line(rdreq_line[0]),
+    .rdreq_next_valid(rdreq_next_valid[0]),
     .rdreq_grant(rdreq_grant[0]),
     .rdcpl_valid(rdcpl_valid[0]),
     .rdcpl_line(rdcpl_line),
@@ -270,6 +274,7 @@ module dma_top (
     .wr_nodata(wr_nodata[0]),
     .wr_internal(wr_internal[0]),
     .wr_fault(wr_fault[0]),
+    .wr_next_valid(wr_next_valid[0]),
     .wr_grant(wr_grant[0]),
     .evt_valid(evt_valid[0]),
     .evt_status(evt_status[0]),
@@ -300,6 +305,7 @@ module dma_top (
     .rdreq_addr(rdreq_addr[1]),
     .rdreq_pasid(rdreq_pasid[1]),
     .rdreq_line(rdreq_line[1]),
+    .rdreq_next_valid(rdreq_next_valid[1]),
     .rdreq_grant(rdreq_grant[1]),
     .rdcpl_valid(rdcpl_valid[1]),
     .rdcpl_line(rdcpl_line),
@@ -315,6 +321,7 @@ module dma_top (
     .wr_nodata(wr_nodata[1]),
     .wr_internal(wr_internal[1]),
     .wr_fault(wr_fault[1]),
+    .wr_next_valid(wr_next_valid[1]),
     .wr_grant(wr_grant[1]),
     .evt_valid(evt_valid[1]),
     .evt_status(evt_status[1]),
@@ -345,6 +352,7 @@ module dma_top (
     .rdreq_addr(rdreq_addr[2]),
     .rdreq_pasid(rdreq_pasid[2]),
     .rdreq_line(rdreq_line[2]),
+    .rdreq_next_valid(rdreq_next_valid[2]),
     .rdreq_grant(rdreq_grant[2]),
     .rdcpl_valid(rdcpl_valid[2]),
     .rdcpl_line(rdcpl_line),
@@ -360,6 +368,7 @@ module dma_top (
     .wr_nodata(wr_nodata[2]),
     .wr_internal(wr_internal[2]),
     .wr_fault(wr_fault[2]),
+    .wr_next_valid(wr_next_valid[2]),
     .wr_grant(wr_grant[2]),
     .evt_valid(evt_valid[2]),
     .evt_status(evt_status[2]),
@@ -390,6 +399,7 @@ module dma_top (
     .rdreq_addr(rdreq_addr[3]),
     .rdreq_pasid(rdreq_pasid[3]),
     .rdreq_line(rdreq_line[3]),
+    .rdreq_next_valid(rdreq_next_valid[3]),
     .rdreq_grant(rdreq_grant[3]),
     .rdcpl_valid(rdcpl_valid[3]),
     .rdcpl_line(rdcpl_line),
@@ -405,6 +415,7 @@ module dma_top (
     .wr_nodata(wr_nodata[3]),
     .wr_internal(wr_internal[3]),
     .wr_fault(wr_fault[3]),
+    .wr_next_valid(wr_next_valid[3]),
     .wr_grant(wr_grant[3]),
     .evt_valid(evt_valid[3]),
     .evt_status(evt_status[3]),
@@ -428,6 +439,7 @@ module dma_top (
     .rdreq_addr(rdreq_addr),
     .rdreq_pasid(rdreq_pasid),
     .rdreq_line(rdreq_line),
+    .rdreq_next_valid(rdreq_next_valid),
     .rdreq_grant(rdreq_grant),
     .mesh_rdreq_valid(mesh_rdreq_valid),
     .mesh_rdreq_ready(mesh_rdreq_ready),
@@ -474,6 +486,7 @@ module dma_top (
     .wr_nodata(wr_nodata),
     .wr_internal(wr_internal),
     .wr_fault(wr_fault),
+    .wr_next_valid(wr_next_valid),
     .wr_grant(wr_grant),
     .marked_full(marked_full),
     .record_waiting(record_waiting),
@@ -492,7 +505,8 @@ module dma_top (
     .mesh_wrreq_be(mesh_wrreq_be),
     .mesh_wrreq_addr(mesh_wrreq_addr),
     .mesh_wrreq_pasid(mesh_wrreq_pasid),
-    .mesh_wrreq_hint(mesh_wrreq_hint)
+    .mesh_wrreq_hint(mesh_wrreq_hint),
+    .skid_held(skid_held)
   );
 
   dma_completion_writer u_completion_writer (
@@ -523,6 +537,9 @@ module dma_top (
     .fe_evt_take(fe_evt_take),
     .marked_grant(wr_grant & wr_last & ~wr_internal),
     .marked_full(marked_full),
+    .port_valid(mesh_wrreq_valid),
+    .port_ready(mesh_wrreq_ready),
+    .skid_held(skid_held),
     .cpl_done_valid(cpl_done_valid),
     .cpl_done_child(cpl_done_child),
     .cpl_done_ok(cpl_done_ok),

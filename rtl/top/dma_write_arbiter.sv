@@ -1,6 +1,7 @@
 // Write port arbiter: the four engines and the completion-record writer share the mesh write port.
-// Grants are decided a cycle ahead from registered valids, round robin over five sources, and never go
-// to a source granted in the current cycle. In the granted cycle the beat is merged by AND-OR of
+// Grants are decided a cycle ahead from registered valids, round robin over five sources. A source granted
+// in the current cycle is granted again only when its engine says that the next beat is a plain port
+// write, since that beat is not visible yet. In the granted cycle the beat is merged by AND-OR of
 // registered data into a two-entry output buffer. The merge runs in two chains, engines 0 and 1 from the
 // west and engines 3 and 2 from the east, which meet under the mesh pins. A wr_nodata beat is granted in order but goes nowhere,
 // and a wr_internal beat is sent to the front end through a lent cycle of the read-completion register.
@@ -20,6 +21,7 @@ module dma_write_arbiter (
   input  logic [3:0]        wr_nodata,
   input  logic [3:0]        wr_internal,
   input  logic [3:0]        wr_fault,
+  input  logic [3:0]        wr_next_valid,
   output logic [3:0]        wr_grant,
   input  logic [3:0]        marked_full,
 
@@ -44,7 +46,8 @@ module dma_write_arbiter (
   output logic [63:0]       mesh_wrreq_be,
   output logic [63:0]       mesh_wrreq_addr,
   output logic [19:0]       mesh_wrreq_pasid,
-  output logic              mesh_wrreq_hint
+  output logic              mesh_wrreq_hint,
+  output logic              skid_held
 );
 
   logic [3:0]   marked_held;
@@ -97,15 +100,15 @@ module dma_write_arbiter (
   // Requests, one net per source. A marked beat waits while its engine's count of granted
   // marked beats is full.
   assign marked_held = marked_full & wr_last;
-  assign engine0_write_request = wr_valid[0] & ~wr_grant[0] & ~marked_held[0];
-  assign engine1_write_request = wr_valid[1] & ~wr_grant[1] & ~marked_held[1];
-  assign engine2_write_request = wr_valid[2] & ~wr_grant[2] & ~marked_held[2];
-  assign engine3_write_request = wr_valid[3] & ~wr_grant[3] & ~marked_held[3];
+  assign engine0_write_request = wr_grant[0] ? wr_next_valid[0] : wr_valid[0] & ~marked_held[0];
+  assign engine1_write_request = wr_grant[1] ? wr_next_valid[1] : wr_valid[1] & ~marked_held[1];
+  assign engine2_write_request = wr_grant[2] ? wr_next_valid[2] : wr_valid[2] & ~marked_held[2];
+  assign engine3_write_request = wr_grant[3] ? wr_next_valid[3] : wr_valid[3] & ~marked_held[3];
   assign record_request = record_waiting & ~record_grant;
   assign request = {record_request, engine3_write_request, engine2_write_request, engine1_write_request, engine0_write_request};
 
-  // Beats that never use the write port
-  assign off_port = wr_nodata | wr_internal;
+  // Beats that never use the write port. A source granted again asks for a plain port write.
+  assign off_port = (wr_nodata | wr_internal) & ~wr_grant;
 
   dma_rotating_pick #(
     .WIDTH(5)
@@ -137,7 +140,7 @@ module dma_write_arbiter (
   assign port_room = ~(skid_valid | (mesh_wrreq_valid & push)) | mesh_wrreq_ready;
   assign grant_next = port_room ? pick_any : pick_off_port;
   assign write_pointer_update = port_room ? (request != '0) : ((request & {1'b0, off_port}) != '0);
-  assign lend_next = |(grant_next[3:0] & wr_internal);
+  assign lend_next = |(grant_next[3:0] & wr_internal & ~wr_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,6 +234,7 @@ module dma_write_arbiter (
   end
 
   assign mesh_wrreq_addr = {port_addr, 6'b0};
+  assign skid_held = skid_valid;
 
 `ifndef SYNTHESIS
   // Post-reset checks

@@ -5,14 +5,18 @@ module dma_engine
   input logic clk, input logic rst_n, input logic issue_enable, input logic [1:0] engine_id,
   input logic scan_en, input logic [3:0] scan_in, output logic [3:0] scan_out,
   input logic disp_valid, input logic disp_beat, input logic [255:0] disp_data, output logic slot_free,
-  output logic rdreq_valid, output logic [63:6] rdreq_addr, output logic [19:0] rdreq_pasid, output logic [7:0] rdreq_line, input logic rdreq_grant,
+  output logic rdreq_valid, output logic [63:6] rdreq_addr, output logic [19:0] rdreq_pasid, output logic [7:0] rdreq_line, output logic rdreq_next_valid, input logic rdreq_grant,
   input logic rdcpl_valid, input logic [7:0] rdcpl_line, input logic [1:0] rdcpl_status, input logic [511:0] rdcpl_data,
   output logic wr_valid, output logic [63:6] wr_addr, output logic [511:0] wr_data, output logic [63:0] wr_be, output logic [19:0] wr_pasid,
-  output logic wr_hint, output logic wr_last, output logic wr_nodata, output logic wr_internal, output logic wr_fault, input logic wr_grant,
+  output logic wr_hint, output logic wr_last, output logic wr_nodata, output logic wr_internal, output logic wr_fault, output logic wr_next_valid, input logic wr_grant,
   output logic evt_valid, output logic [7:0] evt_status, output logic [7:0] evt_result, output logic [31:0] evt_bytes,
   output logic [63:0] evt_fault_addr, output logic [31:0] evt_crc, output logic evt_record, output logic [63:0] evt_cpl_addr,
   output logic [19:0] evt_pasid, output logic [3:0] evt_child, input logic evt_take
 );
+  // Never promises a next beat, so every grant is decided from the registered valids
+  assign rdreq_next_valid = 1'b0;
+  assign wr_next_valid = 1'b0;
+
   // controls set by the bench
   bit write_on = 0;
   bit read_on = 0;
