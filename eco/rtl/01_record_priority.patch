@@ -29,7 +29,7 @@ Hunks
 
 --- a/rtl/top/dma_completion_writer.sv
 +++ b/rtl/top/dma_completion_writer.sv
-@@ -51,7 +51,8 @@
+@@ -57,7 +57,8 @@
    output logic              record_high_half,
    output logic [19:0]       record_pasid,
    output logic [255:0]      record_line,
@@ -39,7 +39,7 @@ Hunks
  );
  
    localparam int RECORD_SLOTS = 4;
-@@ -222,6 +223,9 @@
+@@ -273,6 +274,9 @@
    assign record_pasid = queue[0].pasid;
    assign record_line = {96'b0, queue[0].crc, queue[0].fault_addr, queue[0].bytes, 16'b0, queue[0].result, queue[0].status};
  
@@ -51,7 +51,7 @@ Hunks
    // These invariants hold only once a reset has reached the flops. The staged reset reads as released
 --- a/rtl/top/dma_top.sv
 +++ b/rtl/top/dma_top.sv
-@@ -137,6 +137,7 @@
+@@ -140,6 +140,7 @@
    logic [19:0]       record_pasid;
    logic [255:0]      record_line;
    logic              record_grant;
@@ -59,7 +59,7 @@ Hunks
  
    // Internal beats
    logic              lend_next;
-@@ -482,6 +483,7 @@
+@@ -495,6 +496,7 @@
      .record_pasid(record_pasid),
      .record_line(record_line),
      .record_grant(record_grant),
@@ -67,7 +67,7 @@ Hunks
      .lend_next(lend_next),
      .merged_data(merged_data),
      .merged_last(merged_last),
-@@ -531,7 +533,8 @@
+@@ -548,7 +550,8 @@
      .record_high_half(record_high_half),
      .record_pasid(record_pasid),
      .record_line(record_line),
@@ -79,7 +79,7 @@ Hunks
    // Register port
 --- a/rtl/top/dma_write_arbiter.sv
 +++ b/rtl/top/dma_write_arbiter.sv
-@@ -4,6 +4,7 @@
+@@ -5,6 +5,7 @@
  // registered data into a two-entry output buffer. The merge runs in two chains, engines 0 and 1 from the
  // west and engines 3 and 2 from the east, which meet under the mesh pins. A wr_nodata beat is granted in order but goes nowhere,
  // and a wr_internal beat is sent to the front end through a lent cycle of the read-completion register.
@@ -87,7 +87,7 @@ Hunks
  module dma_write_arbiter (
    input  logic              clk,
    input  logic              rst_n,
-@@ -30,6 +31,7 @@
+@@ -32,6 +33,7 @@
    input  logic [19:0]       record_pasid,
    input  logic [255:0]      record_line,
    output logic              record_grant,
@@ -95,7 +95,7 @@ Hunks
  
    // Internal beat toward the read-completion register
    output logic              lend_next,
-@@ -53,6 +55,7 @@
+@@ -56,6 +58,7 @@
    (* keep *) logic         engine2_write_request;
    (* keep *) logic         engine3_write_request;
    logic         record_request;
@@ -103,9 +103,9 @@ Hunks
    logic [4:0]   request;
    logic [3:0]   off_port;
    logic [4:0]   after_last;
-@@ -102,7 +105,13 @@
-   assign engine2_write_request = wr_valid[2] & ~wr_grant[2] & ~marked_held[2];
-   assign engine3_write_request = wr_valid[3] & ~wr_grant[3] & ~marked_held[3];
+@@ -105,7 +108,13 @@
+   assign engine2_write_request = wr_grant[2] ? wr_next_valid[2] : wr_valid[2] & ~marked_held[2];
+   assign engine3_write_request = wr_grant[3] ? wr_next_valid[3] : wr_valid[3] & ~marked_held[3];
    assign record_request = record_waiting & ~record_grant;
 -  assign request = {record_request, engine3_write_request, engine2_write_request, engine1_write_request, engine0_write_request};
 +
@@ -116,9 +116,9 @@ Hunks
 +  assign request = {record_request, {4{~record_forced}} & {engine3_write_request, engine2_write_request,
 +                                                           engine1_write_request, engine0_write_request}};
  
-   // Beats that never use the write port
-   assign off_port = wr_nodata | wr_internal;
-@@ -153,7 +162,8 @@
+   // Beats that never use the write port. A source granted again asks for a plain port write.
+   assign off_port = (wr_nodata | wr_internal) & ~wr_grant;
+@@ -156,7 +165,8 @@
        record_grant_low <= grant_next[4] & ~record_high_half;
        record_grant_high <= grant_next[4] & record_high_half;
        push <= |(grant_next & {1'b1, ~off_port});

@@ -79,7 +79,7 @@ Hunks
                 | ({32{select_retry_count}} & {16'b0, fe_retry_count});
 --- a/rtl/top/dma_top.sv
 +++ b/rtl/top/dma_top.sv
-@@ -148,6 +148,8 @@
+@@ -151,6 +151,8 @@
    // Registers
    logic              cfg_enable;
    logic [7:0]        cfg_wq_enable;
@@ -88,7 +88,7 @@ Hunks
    logic [39:0]       fe_wq_occupancy;
    logic [15:0]       fe_retry_count;
    logic              request_level;
-@@ -484,6 +486,7 @@
+@@ -497,6 +499,7 @@
      .record_line(record_line),
      .record_grant(record_grant),
      .record_queue_full(record_queue_full),
@@ -96,7 +96,7 @@ Hunks
      .lend_next(lend_next),
      .merged_data(merged_data),
      .merged_last(merged_last),
-@@ -554,9 +557,17 @@
+@@ -571,9 +574,17 @@
      .fe_wq_occupancy(fe_wq_occupancy),
      .fe_retry_count(fe_retry_count),
      .cfg_enable(cfg_enable),
@@ -117,7 +117,7 @@ Hunks
      .regrst_n(regrst_n),
 --- a/rtl/top/dma_write_arbiter.sv
 +++ b/rtl/top/dma_write_arbiter.sv
-@@ -5,6 +5,7 @@
+@@ -6,6 +6,7 @@
  // west and engines 3 and 2 from the east, which meet under the mesh pins. A wr_nodata beat is granted in order but goes nowhere,
  // and a wr_internal beat is sent to the front end through a lent cycle of the read-completion register.
  // From revision B0 a full record queue masks the engine requests, so that the waiting record is granted.
@@ -125,7 +125,7 @@ Hunks
  module dma_write_arbiter (
    input  logic              clk,
    input  logic              rst_n,
-@@ -33,6 +34,9 @@
+@@ -35,6 +36,9 @@
    output logic              record_grant,
    input  logic              record_queue_full,
  
@@ -135,7 +135,7 @@ Hunks
    // Internal beat toward the read-completion register
    output logic              lend_next,
    output logic [511:0]      merged_data,
-@@ -224,12 +228,14 @@
+@@ -227,12 +231,14 @@
  
    assign wrreq_hint_next = skid_valid ? skid_hint : merged_hint;
  
