@@ -29,7 +29,8 @@ BENCH_TIME_LIMIT ?= 600
 B0_BENCH_DIR     ?= build/b0/bench
 BENCH_CASE_DIR   ?= build/cases/bench
 A0_BENCH_TESTS   := workload latency reset_main reset_reg copy_offsets crc compare faults batch head_timing \
-                    errors arbiter
+                    errors arbiter fence_order reset_pulse fault_drain crc_latency queue_disable record_align \
+                    engine_rate
 B0_BENCH_TESTS   := $(A0_BENCH_TESTS) b0_priority b0_starvation b0_hint
 BENCH_MODELS     := rtl/mem/fakeram7_64x256.sv rtl/mem/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 

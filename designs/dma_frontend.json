@@ -69,14 +69,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=reset_main",
-      "+test=reset_reg",
+      "+test=latency,crc_latency",
+      "+test=reset_main,reset_pulse",
+      "+test=reset_reg,queue_disable",
       "+test=copy_offsets",
-      "+test=crc",
-      "+test=compare",
-      "+test=faults",
-      "+test=batch",
+      "+test=crc,engine_rate",
+      "+test=compare,record_align",
+      "+test=faults,fault_drain",
+      "+test=batch,fence_order",
       "+test=head_timing",
       "+test=errors",
       "+test=arbiter"

@@ -100,6 +100,7 @@ package dma_bench_pkg;
     reader_list readers[address_t];
     expectation active[$];
     expectation engine_order[4][$];
+    expectation last_reader;
     longint lost_until = -1;
     longint last_record_at = 0;
     longint data_bytes = 0;
@@ -184,6 +185,7 @@ package dma_bench_pkg;
     endfunction
 
     function string on_read(address_t address, bit [19:0] pasid, int engine, longint now);
+      last_reader = null;
       if (address[5:0] != 0)
         return $sformatf("read request address %h is not line aligned", address);
       if (!readers.exists(address))
@@ -201,6 +203,7 @@ package dma_bench_pkg;
           if (item.opcode != OPCODE_BATCH)
             engine_order[engine].push_back(item);
         end
+        last_reader = item;
         return "";
       end
       return $sformatf("read request for line %h with PASID %h is out of order or foreign; the sources there belong to %s",

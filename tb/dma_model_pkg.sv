@@ -197,6 +197,8 @@ package dma_model_pkg;
     longint accepted_at;
     longint last_write_at;
     int engine = -1;
+    int reads_outstanding = 0;
+    expectation batch;
 
     function void add_byte(address_t address, byte unsigned value);
       address_t line_address = line_of(address);
@@ -541,6 +543,7 @@ package dma_model_pkg;
         child_descriptor[19:0] = outcome.pasid;
         child = predict(child_descriptor, outcome.queue, layer, 1);
         child.name = $sformatf("child %0d of #%0d", index, outcome.id);
+        child.batch = outcome;
         apply(child, layer);
         outcome.children.push_back(child);
         if (child.status != STATUS_SUCCESS)

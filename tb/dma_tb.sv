@@ -113,6 +113,17 @@ module dma_tb;
   bit failed = 0;
   bit verbose = 0;
 
+  // Rules watched by some runs only
+  bit fence_watch = 0;
+  bit drain_watch = 0;
+  bit latency_watch = 0;
+  bit rate_watch = 0;
+  string rejected_reads[address_t];
+  string rejected_writes[address_t];
+  longint first_valid_at[address_t];
+  expectation taken_order[4][$];
+  longint first_read_at = -1;
+
   function automatic void bench_fail(string reason);
     if (failed)
       return;
@@ -235,6 +246,7 @@ module dma_tb;
     longint requested_at;
     longint earliest;
     bit stale;
+    expectation reader;
   } completion_t;
 
   completion_t pending_completions[$];
@@ -336,16 +348,22 @@ module dma_tb;
     if (tag_busy[tag])
       bench_fail($sformatf("read tag %h reused while outstanding", tag));
     check_read_order(engine);
+    check_rejected_read(address);
     problem = board.on_read(address, mesh_rdreq_pasid, engine, cycle);
     if (problem != "")
       bench_fail($sformatf("%s (tag %h%s)", problem, tag, request_seen.exists(address) ?
                            $sformatf(", line last requested at cycle %0d", request_seen[address]) : ""));
 
     entry.stale = !rst_n;
+    entry.reader = board.last_reader;
     if (!entry.stale) begin
       tag_busy[tag] = 1;
       engine_outstanding[engine]++;
+      if (entry.reader != null)
+        entry.reader.reads_outstanding++;
     end
+    if (entry.reader != null)
+      check_read_rules(entry.reader, address);
     entry.tag = tag;
     entry.address = address;
     entry.requested_at = cycle;
@@ -372,6 +390,8 @@ module dma_tb;
       if (!presented.stale) begin
         tag_busy[presented.tag] = 0;
         engine_outstanding[presented.tag[9:8]]--;
+        if (presented.reader != null)
+          presented.reader.reads_outstanding--;
       end
       completion_seen[presented.address] = cycle;
       note_completion(presented.address);
@@ -417,10 +437,13 @@ module dma_tb;
     for (int k = 0; k < 64; k++)
       if (mesh_wrreq_be[k] && $isunknown(mesh_wrreq_data[8*k +: 8]))
         bench_fail($sformatf("write to %h carries unknown data in enabled byte %0d", mesh_wrreq_addr, k));
+    check_rejected_write(mesh_wrreq_addr, mesh_wrreq_be);
     problem = board.on_write(mesh_wrreq_addr, mesh_wrreq_be, mesh_wrreq_data, mesh_wrreq_pasid, mesh_wrreq_hint,
                              cycle, owner, is_record);
     if (problem != "")
       bench_fail(problem);
+    if (is_record)
+      check_record_rules(owner);
     mesh_memory.write_line(mesh_wrreq_addr, mesh_wrreq_data, mesh_wrreq_be);
     if (!is_record && owner.engine >= 0)
       engine_write_seen[owner.engine] = cycle;
@@ -751,6 +774,8 @@ module dma_tb;
   endfunction
 
   function automatic void note_write_valid(address_t address);
+    if (latency_watch && !first_valid_at.exists(address))
+      first_valid_at[address] = cycle;
     if (paced_returned_at.exists(address)) begin
       int latency = int'(cycle - paced_returned_at[address]);
       latency_samples++;
@@ -967,7 +992,7 @@ module dma_tb;
       bench_fail($sformatf("STATUS shows busy engines %h with nothing left to do", value[15:8]));
   endtask
 
-  task automatic finish_test();
+  task automatic finish_test(bit last = 1);
     wait_idle();
     repeat (400)
       @(posedge clk);
@@ -979,6 +1004,10 @@ module dma_tb;
     check_quiet_registers();
     $display("reads %0d, data writes %0d, records %0d, data bytes %0d, retries %0d, cycles %0d", reads_accepted,
              board.data_writes, board.records, board.data_bytes, retries_seen, cycle);
+    if (!last) begin
+      $display("test %s passed", test_name);
+      return;
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2147,6 +2176,574 @@ module dma_tb;
       bench_fail("model: copy with source line 5 faulting");
   endfunction
 
+  localparam int PIPELINE_CYCLES = 11;
+  localparam int LATENCY_LIMIT = 16;
+
+  function automatic void check_read_rules(expectation reader, address_t address);
+    if (fence_watch && reader.batch != null && (reader.flags & FLAG_FENCE) != 0)
+      foreach (reader.batch.children[index]) begin
+        expectation earlier = reader.batch.children[index];
+        if (earlier == reader)
+          break;
+        if (earlier.writes_left != 0)
+          bench_fail($sformatf({"fence: %s read line %h while %0d data lines of %s were not accepted at the ",
+                                "write port; a child with Fence waits until the earlier children of its batch have ",
+                                "completed"}, reader.describe(), address, earlier.writes_left, earlier.describe()));
+      end
+    if (drain_watch && reader.record_seen)
+      bench_fail($sformatf({"fault drain: read of line %h of %s moved after its record; after a fault the engine ",
+                            "stops sending reads and waits for its outstanding tags before it reports"}, address,
+                           reader.describe()));
+    if (reader.first_next + reader.second_next == 1) begin
+      if (latency_watch)
+        taken_order[reader.engine].push_back(reader);
+      if (rate_watch && first_read_at < 0)
+        first_read_at = cycle;
+    end
+  endfunction
+
+  function automatic void check_record_rules(expectation owner);
+    if (drain_watch && owner.reads_outstanding != 0)
+      bench_fail($sformatf({"fault drain: record of %s accepted with %0d of its reads not yet completed; after a ",
+                            "fault the engine waits for its outstanding tags before it reports"}, owner.describe(),
+                           owner.reads_outstanding));
+  endfunction
+
+  function automatic void check_rejected_read(address_t address);
+    if (rejected_reads.exists(address))
+      bench_fail($sformatf({"record check: read of line %h of %s; a descriptor with CRAV set and its record address ",
+                            "not 32-byte aligned fails with status 1B and never reaches an engine"}, address,
+                           rejected_reads[address]));
+  endfunction
+
+  function automatic void check_rejected_write(address_t address, bit [63:0] enables);
+    if (rejected_writes.exists(address))
+      bench_fail($sformatf({"record check: write of line %h (byte enables %h) of %s; a descriptor with CRAV set and ",
+                            "its record address not 32-byte aligned fails with status 1B and never reaches an engine"},
+                           address, enables, rejected_writes[address]));
+  endfunction
+
+  // A run may name several tests, each from a fresh bench and a fresh reset
+  task automatic restart_bench();
+    rng = new(64'(seed) ^ 64'h5EED_0000_0000_0000);
+    reference_model = new();
+    mesh_memory = new();
+    board = new();
+    buffers = new(64'h0000_1000_0000_0000);
+    records = new(64'h0000_2000_0000_0000);
+    read_delay_min = 4;
+    read_delay_max = 40;
+    read_window = 8;
+    read_ready_percent = 100;
+    read_stall_period = 0;
+    read_stall_cycles = 0;
+    write_ready_percent = 100;
+    held_line.delete();
+    release_at.delete();
+    request_seen.delete();
+    completion_seen.delete();
+    reads_accepted = 0;
+    retries_seen = 0;
+    first_submit_at = -1;
+    exact_reset_edges = 0;
+    quiet_after_reset = 0;
+    paced_engine = -1;
+    arbiter_watch = 0;
+    read_order_watch = 0;
+    watchdog_limit = cycle + 400000;
+  endtask
+
+  // Parts of a run left out with +skip=PART[,PART], to show each part on its own
+  string skipped_parts[$];
+
+  function automatic bit skipped(string part);
+    foreach (skipped_parts[index])
+      if (skipped_parts[index] == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void split_names(string text, ref string names[$]);
+    int start = 0;
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
+  // Each batch holds a move from A to B and a fenced move from B to C. The write port is mostly
+  // closed, so that the first child's last beat waits in the port's output buffer.
+  task automatic test_fence_order();
+    int batches = 240;
+    int unsigned bytes = 0;
+    void'($value$plusargs("batches=%d", batches));
+    start_up();
+    read_delay_min = 1;
+    read_delay_max = 4;
+    write_ready_percent = 25;
+    fence_watch = 1;
+    for (int index = 0; index < batches; index++) begin
+      bit [19:0] pasid = any_pasid();
+      int unsigned size = rng.range(1, 200);
+      address_t first = buffers.take(size, rng.range(0, 63));
+      address_t middle = buffers.take(size, rng.range(0, 63));
+      address_t last = buffers.take(size, rng.range(0, 63));
+      line_t entries[$];
+      expectation outcome;
+      entries.push_back(make_descriptor(OPCODE_MOVE, rng.chance(50) ? record_flags() : FLAG_CRAV, pasid, records.take(),
+                                        first, middle, size));
+      entries.push_back(make_descriptor(OPCODE_MOVE, (rng.chance(50) ? record_flags() : FLAG_CRAV) | FLAG_FENCE, pasid,
+                                        records.take(), middle, last, size));
+      wait_below(24);
+      outcome = submit(batch_descriptor(write_list(entries), 2, pasid), index % 8, "fenced pair");
+      if (outcome.status != STATUS_SUCCESS || outcome.children[1].data_bytes() != size)
+        bench_fail("model: fenced pair");
+      bytes += size;
+    end
+    wait_idle();
+    fence_watch = 0;
+    $display("fenced pairs %0d, %0d bytes moved twice", batches, bytes);
+  endtask
+
+  // Reset pulses of two to five edges on an idle block, with descriptors offered all the time
+  task automatic test_reset_pulse();
+    start_up();
+    for (int round = 0; round < 2; round++)
+      for (int width = 2; width <= 5; width++) begin
+        if (skipped($sformatf("width%0d", width)))
+          continue;
+        for (int index = 0; index < 48; index++)
+          void'(submit(with_noise(make_descriptor(OPCODE_NOP, record_flags(), any_pasid(), records.take(), 0, 0, 0)),
+                       rng.below(8), "nop offered across a reset pulse", DROP_ON_RETRY));
+        repeat (rng.range(4, 12))
+          @(posedge clk);
+        pulse_clk_reset(width);
+        settle_after_reset();
+        configure(1, 8'hFF);
+      end
+  endtask
+
+  // Edge k of the pulse is E(k), and R1 is the edge after the last low one. The readies are
+  // sampled low from E6, the edge after E5, through R11.
+  task automatic pulse_clk_reset(int width);
+    assert_clk_reset();
+    for (int edge_index = 1; edge_index <= width + 11; edge_index++) begin
+      @(posedge clk);
+      if (edge_index >= 6 && (sub_ready !== 1'b0 || mesh_rdcpl_ready !== 1'b0))
+        bench_fail($sformatf({"reset pulse: %s is %b at edge E%0d (R%0d) of a reset held low for %0d edges; sub_ready ",
+                              "and mesh_rdcpl_ready stay low from E5 to R11 for every legal reset"},
+                             sub_ready !== 1'b0 ? "sub_ready" : "mesh_rdcpl_ready",
+                             sub_ready !== 1'b0 ? sub_ready : mesh_rdcpl_ready, edge_index, edge_index - width,
+                             width));
+      if (edge_index == width)
+        release_clk_reset();
+    end
+
+    // Descriptors queued up to E5 are lost with the rest
+    foreach (board.active[index])
+      board.lose(board.active[index]);
+  endtask
+
+  // Moves of 4 KiB that fault on one of their first seven lines, with the read port mostly closed,
+  // then compares that fault with or without a difference ahead of the fault
+  task automatic test_fault_drain();
+    byte unsigned data[$];
+    start_up();
+    read_ready_percent = 30;
+    read_delay_min = 1;
+    read_delay_max = 3;
+    drain_watch = 1;
+
+    // Moves
+    for (int index = 0; index < (skipped("moves") ? 0 : 40); index++) begin
+      address_t source = buffers.take(4096, rng.range(0, 63));
+      mark_fault(line_of(source) + 64 * rng.range(0, 6));
+      wait_below(16);
+      void'(submit(copy_descriptor(source, buffers.take(4096, rng.range(0, 63)), 4096, record_flags()), index % 8,
+                   "move ended by a fault"));
+    end
+
+    // Compares, half with a difference ahead of the fault
+    for (int index = 0; index < (skipped("compares") ? 0 : 16); index++) begin
+      int offset = rng.range(0, 63);
+      address_t first = buffers.take(4096, offset);
+      address_t second = buffers.take(4096, offset);
+      int fault_line = rng.range(1, 6);
+      address_t faulting = (index % 4 < 2 ? line_of(first) : line_of(second)) + 64 * fault_line;
+      reference_model.reference.read_bytes(first, 4096, data);
+      if (index % 2 == 0)
+        data[rng.below(int'(line_of(first) + 64 * fault_line - first))] ^= 8'(rng.range(1, 255));
+      poke_bytes(second, data);
+      mark_fault(faulting);
+      wait_below(16);
+      void'(submit(with_noise(make_descriptor(OPCODE_COMPARE, record_flags(), any_pasid(), records.take(), first,
+                                              second, 4096)), index % 8, "compare ended by a fault"));
+    end
+
+    // Compare patterns, the same way
+    for (int index = 0; index < (skipped("patterns") ? 0 : 16); index++) begin
+      address_t source = buffers.take(4096, rng.range(0, 63));
+      bit [63:0] pattern = rng.next();
+      int fault_line = rng.range(1, 6);
+      data.delete();
+      for (int position = 0; position < 4096; position++)
+        data.push_back(pattern[8*(position % 8) +: 8]);
+      if (index % 2 == 0)
+        data[rng.below(int'(line_of(source) + 64 * fault_line - source))] ^= 8'(rng.range(1, 255));
+      poke_bytes(source, data);
+      mark_fault(line_of(source) + 64 * fault_line);
+      wait_below(16);
+      void'(submit(with_noise(make_descriptor(OPCODE_COMPARE_PATTERN, record_flags(), any_pasid(), records.take(),
+                                              source, pattern, 4096)), index % 8, "compare pattern ended by a fault"));
+    end
+    wait_idle();
+    drain_watch = 0;
+  endtask
+
+  // Latency from a completion to the first write beat that it lets go, for completions that arrived
+  // at least quiet cycles after every earlier line of their engine, so that the head was waiting for
+  // them alone
+  function automatic int head_latency(int quiet, output int samples, output string worst_line);
+    int worst = 0;
+    samples = 0;
+    worst_line = "";
+    for (int engine = 0; engine < 4; engine++) begin
+      longint head_ready = -1000;
+      for (int position = 0; position < taken_order[engine].size(); position++) begin
+        expectation item = taken_order[engine][position];
+        address_t source = item.descriptor[128 +: 64];
+        address_t destination = item.descriptor[192 +: 64];
+        address_t last_byte = destination + item.descriptor[256 +: 32] - 1;
+        address_t target = line_of(destination);
+        bit writes = item.opcode inside {OPCODE_MOVE, OPCODE_COPY_CRC};
+        foreach (item.first_walk[index]) begin
+          address_t line_address = item.first_walk[index];
+          longint earlier = head_ready;
+          longint returned;
+          int latency;
+          if (!completion_seen.exists(line_address)) begin
+            bench_fail($sformatf("no completion seen for line %h of %s", line_address, item.describe()));
+            return worst;
+          end
+          returned = completion_seen[line_address];
+          if (returned > head_ready)
+            head_ready = returned;
+          if (!writes || target > line_of(last_byte)
+              || last_source_line(target, source, destination, last_byte) != line_address)
+            continue;
+
+          // First destination line that ends in this source line
+          if (returned - earlier >= quiet) begin
+            if (!first_valid_at.exists(target)) begin
+              bench_fail($sformatf("no write seen for line %h of %s", target, item.describe()));
+              return worst;
+            end
+            latency = int'(first_valid_at[target] - returned);
+            samples++;
+            if (!latency_histogram.exists(latency))
+              latency_histogram[latency] = 0;
+            latency_histogram[latency]++;
+            if (latency > worst) begin
+              worst = latency;
+              worst_line = $sformatf("source line %0d of %0d of %s, completion at cycle %0d, engine %0d", index,
+                                     item.first_walk.size(), item.describe(), returned, engine);
+            end
+          end
+          while (target <= line_of(last_byte)
+                 && last_source_line(target, source, destination, last_byte) == line_address)
+            target += 64;
+        end
+      end
+    end
+    return worst;
+  endfunction
+
+  function automatic address_t last_source_line(address_t target, address_t source, address_t destination,
+                                                address_t last_byte);
+    address_t end_byte = target + 63 < last_byte ? target + 63 : last_byte;
+    return line_of(end_byte - destination + source);
+  endfunction
+
+  // A copy with CRC whose head waits for each line, then a mix of small descriptors
+  task automatic test_crc_latency();
+    int descriptors = 2500;
+    int samples;
+    int worst;
+    string worst_line;
+    void'($value$plusargs("descriptors=%d", descriptors));
+    start_up();
+    latency_watch = 1;
+
+    // Copy with CRC alone
+    read_delay_min = 1;
+    read_delay_max = 1;
+    for (int round = 0; round < (skipped("alone") ? 0 : 4); round++) begin
+      address_t source = buffers.take(192, 0);
+      address_t destination = buffers.take(192, 0);
+      expectation outcome;
+      longint start = cycle;
+      for (int line_index = 0; line_index < 3; line_index++)
+        held_line[source + 64 * line_index] = 1;
+      outcome = submit(with_noise(make_descriptor(OPCODE_COPY_CRC, record_flags(), any_pasid(), records.take(), source,
+                                                  destination, 192, {32'd0, 32'(rng.next())})), rng.below(8),
+                       "copy with crc, lines 60 cycles apart");
+      while (!request_seen.exists(source + 128) || request_seen[source + 128] < start) begin
+        @(posedge clk);
+        if (cycle - start > 2000)
+          bench_fail("the three reads of the copy with crc were not requested");
+      end
+      for (int line_index = 0; line_index < 3; line_index++)
+        release_at[source + 64 * line_index] = cycle + 4 + 60 * line_index;
+      wait_for(outcome, 3000);
+      for (int line_index = 0; line_index < 3; line_index++) begin
+        int latency = int'(first_valid_at[destination + 64 * line_index] - completion_seen[source + 64 * line_index]);
+        $display("copy with crc alone: line %0d written %0d cycles after its completion", line_index, latency);
+        if (latency > PIPELINE_CYCLES)
+          bench_fail($sformatf({"crc latency: line %0d of a copy with CRC alone reached the write port %0d cycles ",
+                                "after its completion; with the head line present and the port ready it takes %0d"},
+                               line_index, latency, PIPELINE_CYCLES));
+      end
+    end
+    held_line.delete();
+    release_at.delete();
+    for (int engine = 0; engine < 4; engine++)
+      taken_order[engine].delete();
+
+    // Mix of small descriptors
+    latency_histogram.delete();
+    read_delay_min = 1;
+    read_delay_max = 20;
+    for (int index = 0; index < (skipped("mix") ? 0 : descriptors); index++) begin
+      int unsigned size = rng.range(1, 130);
+      wait_below(64);
+      case (index % 4)
+        0: void'(submit_crc(index % 8, size, rng.range(0, 63)));
+        1: void'(submit_copy_crc(index % 8, size, rng.range(0, 63), rng.range(0, 63)));
+        2: void'(submit_copy(index % 8, size));
+        default: void'(submit_pattern(index % 8, size, rng.range(0, 63), rng.chance(50) ? -1 : rng.below(size)));
+      endcase
+    end
+    wait_idle();
+    latency_watch = 0;
+    worst = head_latency(10, samples, worst_line);
+    if (skipped("mix"))
+      return;
+    $display("lines measured %0d, worst %s", samples, worst_line);
+    foreach (latency_histogram[latency])
+      $display("  latency %0d cycles: %0d lines", latency, latency_histogram[latency]);
+    $display("FIGURE crc_cpl_to_wr_cycles %0d", worst);
+    if (samples < 500)
+      bench_fail($sformatf("only %0d lines of the mix were measured", samples));
+    if (worst > LATENCY_LIMIT)
+      bench_fail($sformatf({"crc latency: a completion reached its write %0d cycles later (%s); a completion for ",
+                            "the head line reaches its write within %0d cycles"}, worst, worst_line, LATENCY_LIMIT));
+  endtask
+
+  // Every engine slot holds a move that the closed write port stalls, and every queue holds 16 fills
+  task automatic stall_with_full_queues(bit [19:0] pasid, ref expectation moves[$]);
+    bit [31:0] value;
+    int reads_before;
+    moves.delete();
+    write_ready_percent = 0;
+    for (int queue = 0; queue < 8; queue++)
+      moves.push_back(submit(copy_descriptor(buffers.take(32768, 0), buffers.take(32768, 0), 32768, record_flags()),
+                             queue, "move stalled by the write port", EXPECT_ACCEPT));
+    do begin
+      reads_before = reads_accepted;
+      repeat (100)
+        @(posedge clk);
+    end while (reads_accepted != reads_before || waiting_submissions.size() > 0 || submitting
+               || awaiting_response.size() > 0);
+    reg_read(REG_STATUS, value);
+    if (value[11:8] != 4'hF)
+      bench_fail($sformatf("STATUS reads %h with a move for every engine slot", value));
+
+    for (int queue = 0; queue < 8; queue++)
+      repeat (20)
+        void'(submit(make_descriptor(OPCODE_FILL, FLAG_CRAV | FLAG_RCR, pasid, records.take(), rng.next(),
+                                     buffers.take(64, 0), 64), queue, "fill in a full queue", DROP_ON_RETRY));
+    while (waiting_submissions.size() > 0 || submitting || awaiting_response.size() > 0)
+      @(posedge clk);
+    for (int queue = 0; queue < 8; queue++) begin
+      reg_read(REG_WQ_OCCUPANCY + 16'(4 * queue), value);
+      if (value != 32'd16)
+        bench_fail($sformatf("WQ_OCC_%0d reads %0d after twenty fills with the engines stalled", queue, value));
+    end
+  endtask
+
+  function automatic bit running_outside(bit [7:0] held_queues);
+    void'(open_count());
+    foreach (open_work[index])
+      if (!held_queues[open_work[index].queue])
+        return 1;
+    return 0;
+  endfunction
+
+  // The port opens, and every descriptor that may run finishes
+  task automatic drain_enabled(expectation moves[$], bit [7:0] held_queues);
+    longint start = cycle;
+    write_ready_percent = 100;
+    foreach (moves[index])
+      wait_for(moves[index], 20000);
+    while (running_outside(held_queues)) begin
+      @(posedge clk);
+      if (cycle - start > 30000)
+        report_stall("the enabled queues to drain");
+    end
+    repeat (1000)
+      @(posedge clk);
+  endtask
+
+  task automatic expect_held(int queue, string when);
+    bit [31:0] value;
+    reg_read(REG_WQ_OCCUPANCY + 16'(4 * queue), value);
+    if (value != 32'd16)
+      bench_fail($sformatf({"queue disable: WQ_OCC_%0d reads %0d %s, expected 16; a register write takes effect ",
+                            "before reg_ack rises, and a disabled queue or device holds the descriptors queued there"},
+                           queue, value, when));
+  endtask
+
+  // Queue q is disabled with its 16 fills queued behind a stalled block, and must hold them while
+  // the rest drains. Then the device is disabled the same way.
+  task automatic test_queue_disable();
+    bit [19:0] pasid = any_pasid();
+    expectation moves[$];
+    start_up();
+
+    // Each queue in turn
+    for (int queue = 0; queue < (skipped("queues") ? 0 : 8); queue++) begin
+      stall_with_full_queues(pasid, moves);
+      configure(1, 8'hFF & ~(8'd1 << queue));
+      expect_held(queue, "once the write clearing its WQ_ENABLE bit was acknowledged");
+      drain_enabled(moves, 8'd1 << queue);
+      expect_held(queue, "after the rest of the block drained with its WQ_ENABLE bit clear");
+      configure(1, 8'hFF);
+      wait_idle();
+    end
+
+    // Device
+    if (skipped("device"))
+      return;
+    stall_with_full_queues(pasid, moves);
+    configure(0, 8'hFF);
+    for (int queue = 0; queue < 8; queue++)
+      expect_held(queue, "once the write clearing CONTROL.enable was acknowledged");
+    drain_enabled(moves, 8'hFF);
+    for (int queue = 0; queue < 8; queue++)
+      expect_held(queue, "after the engines drained with CONTROL.enable clear");
+    configure(1, 8'hFF);
+    wait_idle();
+  endtask
+
+  // Descriptors whose record address is not 32-byte aligned, with CRAV set and RCR clear
+  function automatic expectation submit_misaligned(byte unsigned opcode, address_t record, int unsigned size,
+                                                   int fault_line, string name);
+    address_t first = opcode == OPCODE_FILL ? rng.next() : buffers.take(size, rng.range(0, 63));
+    address_t second = opcode inside {OPCODE_MOVE, OPCODE_COPY_CRC, OPCODE_FILL, OPCODE_COMPARE} ?
+                       buffers.take(size, rng.range(0, 63)) : (opcode == OPCODE_CRC ? 64'd0 : rng.next());
+    expectation outcome;
+    string described = $sformatf("%s with its record at %h", name, record);
+    if (opcode != OPCODE_FILL)
+      for (address_t line_address = line_of(first); line_address <= line_of(first + size - 1); line_address += 64)
+        rejected_reads[line_address] = described;
+    if (opcode == OPCODE_COMPARE)
+      for (address_t line_address = line_of(second); line_address <= line_of(second + size - 1); line_address += 64)
+        rejected_reads[line_address] = described;
+    if (opcode inside {OPCODE_MOVE, OPCODE_COPY_CRC, OPCODE_FILL})
+      for (address_t line_address = line_of(second); line_address <= line_of(second + size - 1); line_address += 64)
+        rejected_writes[line_address] = described;
+    if (fault_line >= 0)
+      mark_fault(line_of(first) + 64 * fault_line);
+    outcome = submit(make_descriptor(opcode, FLAG_CRAV, any_pasid(), record, first, second, size, rng.next()),
+                     rng.below(8), described, EXPECT_ACCEPT);
+    if (outcome.status != STATUS_BAD_RECORD || !outcome.has_record || outcome.sources.size() != 0)
+      bench_fail($sformatf("model: %s", described));
+    return outcome;
+  endfunction
+
+  task automatic test_record_align();
+    byte unsigned opcodes[$] = '{OPCODE_MOVE, OPCODE_FILL, OPCODE_COMPARE, OPCODE_COMPARE_PATTERN, OPCODE_CRC,
+                                 OPCODE_COPY_CRC};
+    expectation outcomes[$];
+    longint start;
+    start_up();
+    read_delay_min = 2;
+    read_delay_max = 20;
+
+    // Moves with and without a fault
+    if (!skipped("faulting"))
+      outcomes.push_back(submit_misaligned(OPCODE_MOVE, 64'h70_0000_001C, 100, 1, "move faulting on its second line"));
+    if (!skipped("clean"))
+      outcomes.push_back(submit_misaligned(OPCODE_MOVE, 64'h70_0000_1024, 100, -1, "move"));
+
+    // Every operation that reads or writes
+    for (int index = 0; index < (skipped("mixed") ? 0 : 24); index++) begin
+      int unsigned size = rng.range(1, 300);
+      byte unsigned opcode = opcodes[index % opcodes.size()];
+      outcomes.push_back(submit_misaligned(opcode, records.take() + rng.range(1, 31), size, rng.chance(30) ? 0 : -1,
+                                           $sformatf("opcode %02h", opcode)));
+    end
+
+    // Each gets its record
+    start = cycle;
+    foreach (outcomes[index])
+      while (!outcomes[index].record_seen) begin
+        @(posedge clk);
+        if (cycle - start > 5000)
+          bench_fail($sformatf({"record check: no record for %s; a descriptor with CRAV set and its record address ",
+                                "not 32-byte aligned gets a record with status 1B at the address with bits 4:0 ",
+                                "cleared"}, outcomes[index].describe()));
+      end
+    wait_idle();
+    rejected_reads.delete();
+    rejected_writes.delete();
+  endtask
+
+  // One engine alone, for a move, a CRC and a compare pattern of 128 KiB. At a line a cycle that is
+  // 2,048 cycles, and the first read's 30 cycles and the 11 of the pipeline bring it to about 2,090,
+  // or 62.7 bytes a cycle, so the bar is 62.
+  localparam int RATE_BYTES = 131072;
+  localparam real RATE_BAR = 62.0;
+
+  task automatic measure_rate(string figure, expectation outcome);
+    real rate;
+    wait_for(outcome, 20000);
+    rate_watch = 0;
+    rate = real'(RATE_BYTES) / real'(board.last_record_at - first_read_at);
+    $display("FIGURE %s %0.2f", figure, rate);
+    if (rate < RATE_BAR)
+      bench_fail($sformatf({"engine rate: %s of %0d bytes alone took %0d cycles from its first read to its record, ",
+                            "%0.2f bytes a cycle against %0.1f; one engine copies one line per cycle"},
+                           outcome.describe(), RATE_BYTES, board.last_record_at - first_read_at, rate, RATE_BAR));
+  endtask
+
+  task automatic test_engine_rate();
+    start_up();
+    read_delay_min = 30;
+    read_delay_max = 30;
+    read_window = 1;
+    if (!skipped("move")) begin
+      first_read_at = -1;
+      rate_watch = 1;
+      measure_rate("engine_move_bytes_per_cycle",
+                   submit(copy_descriptor(buffers.take(RATE_BYTES, 0), buffers.take(RATE_BYTES, 0), RATE_BYTES,
+                                          record_flags()), 0, "move alone"));
+      wait_idle();
+    end
+    if (!skipped("crc")) begin
+      first_read_at = -1;
+      rate_watch = 1;
+      measure_rate("engine_crc_bytes_per_cycle", submit_crc(1, RATE_BYTES, 0, "crc alone"));
+      wait_idle();
+    end
+    if (!skipped("pattern")) begin
+      first_read_at = -1;
+      rate_watch = 1;
+      measure_rate("engine_pattern_bytes_per_cycle", submit_pattern(2, RATE_BYTES, 0, -1, "compare pattern alone"));
+    end
+  endtask
+
   // Watchdog
   longint watchdog_limit = 400000;
 
@@ -2155,7 +2752,11 @@ module dma_tb;
       bench_fail("watchdog: the run did not finish");
 
   initial begin
+    string test_names[$];
+    string skip_list = "";
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("skip=%s", skip_list))
+      split_names(skip_list, skipped_parts);
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     rng = new(64'(seed) ^ 64'h5EED_0000_0000_0000);
@@ -2169,22 +2770,35 @@ module dma_tb;
       engine_writes_watched[engine] = 0;
     end
     check_model();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "reset_main": test_reset_main();
-      "reset_reg": test_reset_reg();
-      "copy_offsets": test_copy_offsets();
-      "crc": test_crc();
-      "compare": test_compare();
-      "faults": test_faults();
-      "batch": test_batch();
-      "head_timing": test_head_timing();
-      "errors": test_errors();
-      "arbiter": test_arbiter();
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_test();
+    split_names(test_name, test_names);
+    foreach (test_names[position]) begin
+      if (position > 0)
+        restart_bench();
+      test_name = test_names[position];
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "reset_main": test_reset_main();
+        "reset_reg": test_reset_reg();
+        "copy_offsets": test_copy_offsets();
+        "crc": test_crc();
+        "compare": test_compare();
+        "faults": test_faults();
+        "batch": test_batch();
+        "head_timing": test_head_timing();
+        "errors": test_errors();
+        "arbiter": test_arbiter();
+        "fence_order": test_fence_order();
+        "reset_pulse": test_reset_pulse();
+        "fault_drain": test_fault_drain();
+        "crc_latency": test_crc_latency();
+        "queue_disable": test_queue_disable();
+        "record_align": test_record_align();
+        "engine_rate": test_engine_rate();
+        default: bench_fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_test(position == test_names.size() - 1);
+    end
   end
 
 endmodule

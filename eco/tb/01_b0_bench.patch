@@ -22,7 +22,7 @@ bit 1, so that every A0 run goes on with the bit clear.
 
 --- a/tb/dma_bench_pkg.sv
 +++ b/tb/dma_bench_pkg.sv
-@@ -105,6 +105,7 @@
+@@ -106,6 +106,7 @@
      longint data_bytes = 0;
      int data_writes = 0;
      int records = 0;
@@ -30,7 +30,7 @@ bit 1, so that every A0 run goes on with the bit clear.
  
      function void collect(expectation outcome, ref expectation all[$]);
        all.push_back(outcome);
-@@ -273,11 +274,14 @@
+@@ -276,11 +277,14 @@
                               owner.describe(), k, address + k, data[8*k +: 8], expected[8*k +: 8]);
          if (pasid != owner.pasid)
            return $sformatf("line %h of %s: PASID %h, expected %h", address, owner.describe(), pasid, owner.pasid);
@@ -47,7 +47,7 @@ bit 1, so that every A0 run goes on with the bit clear.
          owner.written[address] = now;
          owner.last_line = address;
          owner.writes_left--;
-@@ -319,8 +323,10 @@
+@@ -322,8 +326,10 @@
                           record_extra(data, slot[5]));
        if (pasid != owner.pasid)
          return $sformatf("record of %s: PASID %h, expected %h", owner.describe(), pasid, owner.pasid);
@@ -74,7 +74,7 @@ bit 1, so that every A0 run goes on with the bit clear.
      byte unsigned result = 0;
 --- a/tb/dma_tb.sv
 +++ b/tb/dma_tb.sv
-@@ -526,6 +526,7 @@
+@@ -549,6 +549,7 @@
  
      if (sub_valid && sub_ready === 1'b1) begin
        current_submission.accepted_at = cycle;
@@ -82,7 +82,7 @@ bit 1, so that every A0 run goes on with the bit clear.
        problem = board.add(current_submission.outcome);
        if (problem != "")
          bench_fail(problem);
-@@ -702,7 +703,7 @@
+@@ -725,7 +726,7 @@
  
    task automatic configure(bit enable, bit [7:0] queues);
      config_settled = 0;
@@ -91,7 +91,7 @@ bit 1, so that every A0 run goes on with the bit clear.
      reg_write(REG_WQ_ENABLE, {24'd0, queues});
      known_enable = enable;
      known_queues = queues;
-@@ -789,6 +790,8 @@
+@@ -814,6 +815,8 @@
    endfunction
  
    function automatic void note_write(expectation owner, bit is_record, address_t address);
@@ -100,7 +100,7 @@ bit 1, so that every A0 run goes on with the bit clear.
      if (!arbiter_watch)
        return;
      if (is_record) begin
-@@ -1167,6 +1170,9 @@
+@@ -1196,6 +1199,9 @@
      rst_n = 0;
      clk_asserted_at = cycle;
      board.lose_all(cycle + 9);
@@ -110,7 +110,7 @@ bit 1, so that every A0 run goes on with the bit clear.
      foreach (pending_completions[index])
        pending_completions[index].stale = 1;
      if (presenting)
-@@ -1904,7 +1910,8 @@
+@@ -1933,7 +1939,8 @@
      reg_write(REG_ID, 32'd0);
      reg_expect(REG_ID, BLOCK_ID);
      reg_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -120,7 +120,7 @@ bit 1, so that every A0 run goes on with the bit clear.
      reg_write(REG_WQ_ENABLE, 32'hFFFF_FFFF);
      reg_expect(REG_WQ_ENABLE, 32'h0000_00FF);
      reg_expect(REG_STATUS, 32'h0000_0001);
-@@ -2131,6 +2138,574 @@
+@@ -2160,6 +2167,574 @@
        bench_fail($sformatf("only %0d read grants were checked for their order", read_order_checked));
    endtask
  
@@ -695,13 +695,13 @@ bit 1, so that every A0 run goes on with the bit clear.
    // Model self-check against the figures quoted for it
    function automatic void check_model();
      byte unsigned text[$] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
-@@ -2182,6 +2757,9 @@
-       "head_timing": test_head_timing();
-       "errors": test_errors();
-       "arbiter": test_arbiter();
-+      "b0_priority": test_b0_priority();
-+      "b0_starvation": test_b0_starvation();
-+      "b0_hint": test_b0_hint();
-       default: bench_fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_test();
+@@ -2795,6 +3370,9 @@
+         "queue_disable": test_queue_disable();
+         "record_align": test_record_align();
+         "engine_rate": test_engine_rate();
++        "b0_priority": test_b0_priority();
++        "b0_starvation": test_b0_starvation();
++        "b0_hint": test_b0_hint();
+         default: bench_fail($sformatf("unknown test %s", test_name));
+       endcase
+       finish_test(position == test_names.size() - 1);
