@@ -11,7 +11,11 @@ set core [$block getCoreArea]
 
 set period [expr { round($::env(M7_STRAP_PITCH) * $dbu) }]
 set track [expr { round(0.064 * $dbu) }]
-set stripe [expr { int(round($period / 3.0 / $track)) * $track }]
+# A third of the period is 56.25 tracks. The stripe is rounded up, because 56
+# tracks leave the die under a third. Its 57 tracks (3.648 um) fit the 4.656 um
+# between the strap pairs over the partitions off centre, 0.104 um from the
+# strap on the east, where M7 needs 0.072 um beside a wide strap.
+set stripe [expr { int(ceil($period / 3.0 / $track)) * $track }]
 set start [expr { [$core xMin] + round(($::env(M7_STRAP_OFFSET) + $::env(M7_STRAP_PITCH) / 2.0) * $dbu) - $stripe / 2 }]
 
 set count 0

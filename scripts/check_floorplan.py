@@ -41,6 +41,7 @@ TARGETS = {
         "supply_pin_layer": "M9",
         "reserved_layer": "M7",
         "reserved_share": 1.0 / 3.0,
+        "reserved_pitch_um": 0.064,
         "pin_sides": [
             (r"mesh_", "bottom"),
             (r"scan_(in|out)\[1?\d\]$", "bottom"),
@@ -64,6 +65,10 @@ SPARE_PLACED_CEILING = 1.3
 # B0 is the top's design, judged on its own routed layout
 ROUTED_ONLY = {"dma_top_b0": "dma_top"}
 UTILIZATION_FLOOR_PCT = 15.0
+# A reservation over the third is allowed, but every track over it is taken
+# from the top's own M7 routing, so a share more than three points over it
+# means a wrong stripe width or period.
+RESERVED_SHARE_EXCESS = 0.03
 
 
 class Unreadable(Exception):
@@ -422,13 +427,27 @@ class Checker:
         outside = [p for p in mesh if not under[0] <= p["x"] / self.dbu <= under[1]]
         if outside:
             self.fail("pins", f"{len(outside)} mesh pins outside the span of u_engine1 and u_engine2")
+
+    # Reserved M7 tracks: at least a third across the outline, in an even pattern
+    def check_reservation(self):
+        left, bottom, right, top = [v / self.dbu for v in self.design["die"]]
         reserved = self.target["reserved_layer"]
+        floor = self.target["reserved_share"]
         stripes = sorted(r for layer, r in self.design["blockages"] if layer == reserved)
         area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in stripes) / self.dbu ** 2
         share = area / ((right - left) * (top - bottom))
-        self.note(f"{reserved} reserved {100 * share:.1f}% in {len(stripes)} stripes")
-        if abs(share - self.target["reserved_share"]) > 0.03:
-            self.fail("layers", f"{100 * share:.1f}% of {reserved} reserved, target {100 * self.target['reserved_share']:.0f}%")
+        tracks = (right - left) / self.target["reserved_pitch_um"]
+        counted = f"{share * tracks:,.1f} of {tracks:,.1f} tracks, a third being {tracks * floor:,.1f}"
+        self.note(f"{reserved} reserved {100 * share:.2f}% in {len(stripes)} stripes, {counted}")
+        if share < floor:
+            self.fail("layers", f"{100 * share:.2f}% of {reserved} reserved, under a third ({counted})")
+        elif share > floor + RESERVED_SHARE_EXCESS:
+            self.fail("layers", f"{100 * share:.2f}% of {reserved} reserved, more than "
+                      f"{100 * RESERVED_SHARE_EXCESS:.0f} points over a third ({counted})")
+        for first, second in zip(stripes, stripes[1:]):
+            if second[0] < first[2] and second[1] < first[3] and first[1] < second[3]:
+                self.fail("layers", f"{reserved} stripes overlap at x = {second[0] / self.dbu:.3f} um, so their area counts twice")
+                break
         pitches = {stripes[i + 1][0] - stripes[i][0] for i in range(len(stripes) - 1)}
         if len(pitches) > 1:
             self.fail("layers", f"{reserved} reservation is not an even pattern ({len(pitches)} pitches)")
@@ -592,6 +611,7 @@ class Checker:
         self.check_pin_sides()
         self.check_layers()
         if self.level == "dma_top":
+            self.check_reservation()
             self.check_top()
         else:
             self.check_partition_macros()
