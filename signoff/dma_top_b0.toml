@@ -109,10 +109,36 @@ from = ["u_register_block.read_hold"]
 to = ["u_register_bridge.reg_rdata"]
 reason = "the read data is held in clk flops before the acknowledge level changes, and the regclk side takes it only after the synchronized acknowledge"
 
+# Bit for bit the partitions' constant-output lists, so a change to either list
+# must be made here too. The live bits of these buses are left to the check.
 [[crossing]]
 scheme = "static"
-from = ["u_engine*.evt_fault_addr", "u_engine*.evt_result", "u_engine*.evt_status", "u_frontend.fe_evt_bytes", "u_frontend.fe_evt_crc", "u_frontend.fe_evt_fault_addr", "u_frontend.fe_evt_record", "u_frontend.fe_evt_result"]
-reason = "these are the partitions' constant output bits (listed as constant outputs in their own configurations), which their timing views leave without arcs"
+from = [
+  "u_engine*.evt_fault_addr[0]", "u_engine*.evt_fault_addr[1]", "u_engine*.evt_fault_addr[2]", "u_engine*.evt_fault_addr[3]",
+  "u_engine*.evt_fault_addr[4]", "u_engine*.evt_fault_addr[5]", "u_engine*.evt_result[1]", "u_engine*.evt_result[2]",
+  "u_engine*.evt_result[3]", "u_engine*.evt_result[4]", "u_engine*.evt_result[5]", "u_engine*.evt_result[6]",
+  "u_engine*.evt_result[7]", "u_engine*.evt_status[0]", "u_engine*.evt_status[2]", "u_engine*.evt_status[3]",
+  "u_engine*.evt_status[4]", "u_engine*.evt_status[5]", "u_engine*.evt_status[6]", "u_engine*.evt_status[7]",
+  "u_frontend.fe_evt_bytes[9]", "u_frontend.fe_evt_bytes[10]", "u_frontend.fe_evt_bytes[11]", "u_frontend.fe_evt_bytes[12]",
+  "u_frontend.fe_evt_bytes[13]", "u_frontend.fe_evt_bytes[14]", "u_frontend.fe_evt_bytes[15]", "u_frontend.fe_evt_bytes[16]",
+  "u_frontend.fe_evt_bytes[17]", "u_frontend.fe_evt_bytes[18]", "u_frontend.fe_evt_bytes[19]", "u_frontend.fe_evt_bytes[20]",
+  "u_frontend.fe_evt_bytes[21]", "u_frontend.fe_evt_bytes[22]", "u_frontend.fe_evt_bytes[23]", "u_frontend.fe_evt_bytes[24]",
+  "u_frontend.fe_evt_bytes[25]", "u_frontend.fe_evt_bytes[26]", "u_frontend.fe_evt_bytes[27]", "u_frontend.fe_evt_bytes[28]",
+  "u_frontend.fe_evt_bytes[29]", "u_frontend.fe_evt_bytes[30]", "u_frontend.fe_evt_bytes[31]", "u_frontend.fe_evt_crc[0]",
+  "u_frontend.fe_evt_crc[1]", "u_frontend.fe_evt_crc[2]", "u_frontend.fe_evt_crc[3]", "u_frontend.fe_evt_crc[4]",
+  "u_frontend.fe_evt_crc[5]", "u_frontend.fe_evt_crc[6]", "u_frontend.fe_evt_crc[7]", "u_frontend.fe_evt_crc[8]",
+  "u_frontend.fe_evt_crc[9]", "u_frontend.fe_evt_crc[10]", "u_frontend.fe_evt_crc[11]", "u_frontend.fe_evt_crc[12]",
+  "u_frontend.fe_evt_crc[13]", "u_frontend.fe_evt_crc[14]", "u_frontend.fe_evt_crc[15]", "u_frontend.fe_evt_crc[16]",
+  "u_frontend.fe_evt_crc[17]", "u_frontend.fe_evt_crc[18]", "u_frontend.fe_evt_crc[19]", "u_frontend.fe_evt_crc[20]",
+  "u_frontend.fe_evt_crc[21]", "u_frontend.fe_evt_crc[22]", "u_frontend.fe_evt_crc[23]", "u_frontend.fe_evt_crc[24]",
+  "u_frontend.fe_evt_crc[25]", "u_frontend.fe_evt_crc[26]", "u_frontend.fe_evt_crc[27]", "u_frontend.fe_evt_crc[28]",
+  "u_frontend.fe_evt_crc[29]", "u_frontend.fe_evt_crc[30]", "u_frontend.fe_evt_crc[31]", "u_frontend.fe_evt_fault_addr[0]",
+  "u_frontend.fe_evt_fault_addr[1]", "u_frontend.fe_evt_fault_addr[2]", "u_frontend.fe_evt_fault_addr[3]", "u_frontend.fe_evt_fault_addr[4]",
+  "u_frontend.fe_evt_fault_addr[5]", "u_frontend.fe_evt_record", "u_frontend.fe_evt_result[0]", "u_frontend.fe_evt_result[1]",
+  "u_frontend.fe_evt_result[2]", "u_frontend.fe_evt_result[3]", "u_frontend.fe_evt_result[4]", "u_frontend.fe_evt_result[5]",
+  "u_frontend.fe_evt_result[6]", "u_frontend.fe_evt_result[7]",
+]
+reason = "the partitions' constant output bits (listed as constant outputs in their own configurations), which their timing views leave without arcs"
 
 # Boundary budgets of this level, beside the locked ones
 [[timing.port]]
