@@ -9,7 +9,7 @@ The ready, acknowledge and response outputs of the block come straight from flop
 
 The contents of descriptors and completion records, and the result of each operation, are given
 in the specification (section Operations). The reset schedule with its edge names (E1 to E10, R1
-to R12, F1 to F4 and G1 to G4) is in the specification (section Reset stages).
+to R12, F1 to F3 and G1 to G3) is in the specification (section Reset stages).
 
 
 Conventions
@@ -98,9 +98,12 @@ Mesh read requests
 
 Mesh ports are on the south edge with a 300 ps budget in ``func``. A tag is outstanding at most
 once, and all 1,024 may be outstanding together. The requests of one engine follow its source
-lines in order (descending for a descending memory move, and alternating between the two sources
-for compare). The engines' requests are merged by round robin. No request moves from E10 of a
-``clk``-domain reset until the drain ends at R10 + 1024.
+lines in order (descending for a descending memory move). Compare requests source 2's first line
+first, then a second source 2 line when source 2 starts later in its 64-byte line than source 1,
+then alternates while both sources have lines left, and ends with source 1's remaining lines. This
+order decides which fault a compare reports when both sources fault. The engines' requests are
+merged by round robin. No request moves after E10 of a ``clk``-domain reset until the drain ends
+at R10 + 1024.
 
 Mesh read completions
 ---------------------
@@ -138,9 +141,10 @@ Completions come back in any order, each tag once. The mesh must offer each comp
 return only tags that are outstanding. Completions of requests made before a ``clk``-domain reset
 are the exception, and the drain absorbs them.
 
-``mesh_rdcpl_ready`` is low from E5 to R11 around a reset, and for one cycle for each descriptor
-that a batch fetch passes to the front end. It is high at all other times, and during the drain
-(R11 to R10 + 1024) all completions are taken and discarded.
+``mesh_rdcpl_ready`` is low from E5 to R11 around a reset, for one cycle for each descriptor that a
+batch fetch passes to the front end, and for one cycle when a list fetch ends at a faulting line. It
+is high at all other times, and during the drain (R11 to R10 + 1024) all completions are taken and
+discarded.
 
 Mesh write requests
 -------------------
@@ -295,20 +299,28 @@ specification's reset schedule.
      - low from E5 to R11, then high through the drain
      - not affected
    * - ``mesh_rdreq_valid``
-     - low from E10. A request offered and not taken by then is withdrawn. No request until
-       R10 + 1024.
+     - low from E10. A request offered before E10 can still move at E10. A request offered and
+       not taken by then is withdrawn. No request until R10 + 1024.
      - not affected
    * - ``mesh_wrreq_valid``
-     - low from E10. A write offered and not taken by then is withdrawn.
+     - low from E10. A request offered before E10 can still move at E10. A write offered and not
+       taken by then is withdrawn.
      - not affected
    * - ``reg_ack``
      - low while the register file is in reset (below)
-     - low from F4 to G4 and until the next access is done
+     - low from F3 to G3 and until the next access is done
 
 A descriptor that was queued before the reset, including one answered without retry at E5, is
 lost and gets no completion record. A descriptor that was running may leave part of its destination
 written. After a ``clk``-domain reset ``CONTROL`` and ``WQ_ENABLE`` are 0, so all descriptors get
 a retry until software enables the device and its queues again.
+
+The reset stages and ``ports_open`` have no reset, and every other register resets synchronously.
+After power-up, ``mesh_rdreq_valid``, ``mesh_wrreq_valid`` and ``sub_rsp_valid`` and their payloads
+are therefore undefined until E10 of the first ``clk``-domain reset, and ``sub_ready`` and
+``mesh_rdcpl_ready`` until its E5. The mesh stop and the submitter must ignore the block and offer
+nothing until then, for example by leaving their own reset at least ten ``clk`` edges after the
+block's first reset starts.
 
 Register accesses around a reset
 --------------------------------
@@ -361,7 +373,8 @@ Other offsets read 0 and ignore writes. Writes to read-only registers are ignore
      - RO
      - 0x0000_0002 during the drain, then 0
      - bit 0 enabled (``CONTROL.enable``), bit 1 drain in progress, bits 11:8 engine e busy
-       in bit 8 + e. Other bits read 0.
+       in bit 8 + e, from the dispatch of a work item to the engine until the engine frees that
+       item's slot. Other bits read 0.
    * - 0x0010
      - ``RETRY_COUNT``
      - RO
@@ -378,8 +391,11 @@ Revision B0 makes ``CONTROL`` bit 1 read/write (section Revision B0).
 A register write takes effect before ``reg_ack`` rises. A descriptor that moves after the
 requester has seen ``reg_ack`` sees the new setting, and one that moves while the access is open
 may see either. Clearing a queue's ``WQ_ENABLE`` bit stops new acceptances into it and holds the
-descriptors already queued there, because the arbiter serves only enabled queues. They are
-dispatched once the bit is set again.
+descriptors already queued there. None of them leaves the queue after the requester has seen
+``reg_ack`` for the write, and they are dispatched once the bit is set again. A descriptor that had
+left the queue before the write took effect still runs. Clearing ``CONTROL.enable`` holds the
+queued descriptors of every queue in the same way. A batch in progress still dispatches its
+children, whichever enable is clear.
 
 
 Where requests meet
@@ -430,14 +446,17 @@ resource and no rule applies, the order is free, and the testbench must accept a
 Write arbitration
 -----------------
 
-The four engines and the completion writer take turns at the write port, by round robin in
-revision A0. While the port moves beats, a requester that has a beat waiting is granted after at
-most one beat of each of the other four. One engine is never granted in two consecutive cycles. Record-only beats of an engine pass the arbiter in order with its data beats
-but do not reach the port, and a batch fetch's descriptor beats pass it and go to the front end
-instead of the port. While ``mesh_wrreq_ready`` is held low the wait is not bounded, so the latency
-figure holds only with the port ready.
+The four engines and the completion writer take turns at the write port, by round robin in revision
+A0. While the port moves beats, a requester that has a beat waiting is granted after at most one
+beat of each of the other four. An engine can be granted in two consecutive cycles, so one engine
+alone can write a line every cycle, but the last beat of each item and a batch fetch's descriptor
+beats wait a cycle after the engine's previous grant. Record-only beats of an engine pass the
+arbiter in order with its data beats but do not reach the port, and a batch fetch's descriptor beats
+pass it and go to the front end instead of the port. While ``mesh_wrreq_ready`` is held low the wait
+is not bounded, so the latency figure holds only with the port ready.
 
-The four engines take turns at the read-request port by round robin in the same way.
+The four engines take turns at the read-request port by round robin in the same way, and one
+engine alone can send a request every cycle.
 
 In revision B0 a full record queue takes priority over the engines (section Revision B0).
 
@@ -500,10 +519,10 @@ Record priority
 
 The completion writer queues up to four records for the write port. In B0, while all four are
 pending, the engines are not granted, so the record at the head of the queue takes the next grant.
-The cycle in which the head record is itself being granted is left to the engines, because no
-requester is granted in two consecutive cycles. A forced grant does not move the round-robin
-pointer, so the engines then carry on with their turns where they left off. Record-only beats and
-batch fetch beats of the engines wait like data beats while the queue is full.
+The cycle in which the head record is itself being granted is left to the engines, because the
+record writer is never granted in two consecutive cycles. A forced grant does not move the
+round-robin pointer, so the engines then carry on with their turns where they left off. Record-only
+beats and batch fetch beats of the engines wait like data beats while the queue is full.
 
 The order rules of section Where requests meet hold in B0 as well, because a record enters the
 queue only after the last beat of its descriptor has been granted.

@@ -87,9 +87,11 @@ or response that leaves a partition always comes from a flop.
        ``disp_data``), two beats per work item, and ``slot_free`` back from each engine (two slots
        per engine)
    * - engine to top, reads
-     - ``rdreq_*`` requests with ``rdreq_grant``, and the broadcast ``rdcpl_*`` completions
+     - ``rdreq_*`` requests with ``rdreq_grant`` and the look-ahead ``rdreq_next_valid``, and the
+       broadcast ``rdcpl_*`` completions
    * - engine to top, writes
-     - ``wr_*`` beats with ``wr_grant``, each item ending in one marked beat (``wr_last``)
+     - ``wr_*`` beats with ``wr_grant`` and the look-ahead ``wr_next_valid``, each item ending in
+       one marked beat (``wr_last``)
    * - engine to top, completions
      - one ``evt_*`` event per item, in item order, taken with ``evt_take``
    * - front end and top
@@ -136,13 +138,15 @@ Reset stages
 their reset is low, because the block's resets are all synchronous, and a reset pin must stay low
 across at least two rising edges of its clock.
 
-In the ``clk`` domain the first stage feeds ``ports_open`` and the last stage drives ``rst_n`` of
-the partitions and of the top's logic. ``ports_open`` is a flop loaded with the AND of the
-first and the last stage's released state. The ready-type outputs of the block (``sub_ready`` and
-``mesh_rdcpl_ready``) are ANDed with ``ports_open`` ahead of their output flops. So the ports close
-two edges after the first stage asserts, and open one edge after the last stage has released and
-``ports_open`` has followed it. We put the last stage six flops behind the first so that the
-logic runs on until the last descriptor accepted before the ports closed has had its response.
+In the ``clk`` domain a first stage, five middle stages and a last stage follow the synchronizer,
+and the last stage drives ``rst_n`` of the partitions and of the top's logic. ``ports_open`` is a
+flop loaded with the AND of every stage's released state. The ready-type outputs of the block
+(``sub_ready`` and ``mesh_rdcpl_ready``) are ANDed with ``ports_open`` ahead of their output flops.
+So the ports close two edges after the first stage asserts, and open one edge after every stage has
+released and ``ports_open`` has followed it. A short pulse leaves the first stage before it reaches
+the last, and taking every stage keeps the ports closed from E5 to R11 for every legal pulse width.
+We put the last stage six flops behind the first so that the logic runs on until the last
+descriptor accepted before the ports closed has had its response.
 
 Edges are counted from E1, the first rising edge of ``clk`` at which the synchronizer samples
 ``rst_n`` low, and from R1, the first edge at which it samples ``rst_n`` high again.
@@ -180,10 +184,10 @@ Edges are counted from E1, the first rising edge of ``clk`` at which the synchro
 A descriptor that moves at E5 or earlier gets its response within four cycles, so by E9, before
 the front end enters reset.
 
-The ``regclk`` domain has one stage after its synchronizer. Counting from F1, the first rising edge
-of ``regclk`` at which its synchronizer samples ``regrst_n`` low, the ``regclk`` logic takes its
-reset values at F4, and ``reg_ack`` is low from then on. Counting from G1 on release, the logic
-leaves reset at G4.
+The ``regclk`` domain has no stage after its synchronizer, whose output is the domain's reset.
+Counting from F1, the first rising edge of ``regclk`` at which its synchronizer samples
+``regrst_n`` low, the ``regclk`` logic takes its reset values at F3, and ``reg_ack`` and
+``reg_rdata`` are low from then on. Counting from G1 on release, the logic leaves reset at G3.
 
 A reset of one domain alone
 ---------------------------
@@ -207,7 +211,7 @@ A reset of one domain alone
      - keep their values
    * - Ports
      - closed from E5 to R11. Pending mesh requests are withdrawn at E10.
-     - ``reg_ack`` low from F4
+     - ``reg_ack`` low from F3
    * - Other domain
      - keeps running. A register access in flight is covered in the interface description.
      - keeps running, and descriptors and mesh traffic are not disturbed
@@ -236,7 +240,10 @@ The front end takes a descriptor from the submission port and writes it into its
 Four ``fakeram7_64x256`` hold the eight queues of 16 descriptors as two banks (queues 0 to 3 and 4
 to 7), 512 bits wide, and the other two hold 64 batch staging entries. A full or disabled queue
 answers with a retry. An arbiter picks round robin among enabled non-empty queues, the decoder
-checks the descriptor, and the dispatcher sends the work item to an engine with a free slot. Each
+checks the descriptor, and the dispatcher sends the work item to an engine with a free slot. A
+queue pick that waits in the pick register while the pipeline stalls is checked against both
+enables again before its descriptor is read, and it is dropped, leaving the descriptor queued, if
+either has been cleared. Batch children and list fetches are picked whatever the enables. Each
 engine has two slots, and the front end keeps one credit per slot. A descriptor that fails a check
 never reaches an engine. The front end raises a completion event for it, and the top's
 completion writer writes the record.
@@ -251,8 +258,9 @@ Engine
      - Operation
    * - read generator
      - Walks the source in 64-byte lines and uses the reorder line as the tag. For two-buffer
-       compare it alternates between the two sources, so compare runs at half rate. An engine
-       sends a read only when it holds a free reorder line, so each completion has a home.
+       compare it reads lines of both sources in the order that the interface description gives,
+       so compare runs at half rate. An engine sends a read only when it holds a free reorder
+       line, so each completion has a home.
    * - reorder buffer
      - 256 lines in 16 ``fakeregfile_128x64``, two banks of eight selected by line bit 0, each bank
        512 bits wide. One line is written and one read each cycle. Writes are always whole lines,
@@ -275,7 +283,8 @@ Engine
      - Folds 64 bytes a cycle in a pipelined XOR tree with a one-cycle loop on the 32-bit state.
        The masked bytes of a first or last partial line are zeros, which would still advance the
        CRC, so the start state and the final state are corrected once per descriptor from constant
-       tables, outside the loop.
+       tables, outside the loop. Only the item's completion event waits for the corrected result,
+       and the last data beat of a copy with CRC does not.
    * - compare unit
      - Covers pattern compare and two-buffer compare and keeps the offset of the first
        differing byte.
@@ -283,14 +292,17 @@ Engine
 A page fault in a read completion ends the descriptor when the faulting line reaches the head.
 The rotator is flushed like a last line, with the byte enables cut at the faulting source line, so
 all destination bytes whose source lies before that line are written. The engine then stops
-sending reads, waits for its outstanding tags and reports the bytes completed.
+sending reads and discards the item's outstanding lines as they return. It raises the item's
+completion event, with the bytes completed, only once every read of the item has moved and its
+completion has returned. A compare that ends at a fault after a difference waits in the same way.
 
 Each item ends with one marked write beat (``wr_last``). An item that writes nothing
 (no-op, compare, compare pattern, CRC generation, or a fault with nothing left to write) ends with
 a marked beat that carries no data (``wr_nodata``). It passes the write arbiter in order with the
 data beats and is never sent to the mesh. The engine stalls its retire pipeline with one global
-enable, ``advance = ~wr_valid | wr_grant``, and the SRAM read data holds while no read is started,
-so the SRAM output acts as a stage that holds.
+enable, ``advance = (~wr_valid | wr_grant) & ~held``, where ``held`` keeps the marked beat of a
+faulted item at the write register until the item's outstanding lines have drained. The SRAM read
+data holds while no read is started, so the SRAM output acts as a stage that holds.
 
 Top
 ---
@@ -301,18 +313,36 @@ the read-request arbiter and the write arbiter (both round robin), the completio
 the register block with its clock-crossing bridge, the reset synchronizers and stages, and spare
 cells. The completion writer takes an engine's event only after that engine's marked beat for the
 item has been granted, so a record never overtakes its data and back-to-back descriptors do not
-wait for each other.
+wait for each other. For a batch child it reports the completion to the front end (``cpl_done``)
+only once every write beat that the write port's output buffer (the port register and its skid
+entry) held when it took the event has been accepted at the port. It holds up to four such reports
+in order, and while four wait it takes no event of a batch child.
 
-The top decides each grant one cycle ahead from the registered valids, and it never grants one
-engine in two consecutive cycles, because it cannot yet see that engine's next beat. One engine
-therefore moves at most one beat every two cycles on each of its ports, which caps a single
-engine's copy rate at 32 bytes a cycle. Two or more busy engines fill the write port.
+The top decides each grant one cycle ahead from the registered valids. Because the engine's next
+beat is not yet visible there, each engine gives two look-ahead outputs for the cycle after a
+grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - High in a cycle in which the engine is granted
+   * - ``rdreq_next_valid``
+     - a read request will be valid in the next cycle
+   * - ``wr_next_valid``
+     - the next cycle's write beat will be valid and a plain port write, not the item's marked
+       beat, a no-data beat or an internal beat
+
+The arbiters may grant an engine again in the cycle after its grant only when the matching
+look-ahead output is high. One engine alone therefore moves a line a cycle (64 bytes) on reads and
+on writes, and a marked, no-data or internal beat waits a cycle after the engine's previous grant.
 
 Latency
 -------
 
 The latency from a read completion at the pins to its write request at the pins, with the head
-line present and the write port ready, is 11 cycles of pipeline.
+line present and the write port ready, is 11 cycles of pipeline for every line, the last line of
+a copy with CRC included.
 
 .. list-table::
    :header-rows: 1
@@ -504,6 +534,8 @@ Results
      - as CRC generation, and the copy
      - bytes completed = destination bytes written, CRC value of exactly those bytes
 
+Fields that these tables do not give are 0.
+
 The CRC is CRC32C with the reflected polynomial 0x82F63B78. The state starts at the inverted seed
 and the result is the inverted state, so seed 0 gives the standard CRC32C ("123456789" gives
 0xE3069283), and a partial CRC can seed the continuation. Fill writes destination byte i (counted
@@ -553,7 +585,8 @@ Differences from the reference
      - ends with 0x03 like any fault
    * - misaligned completion record address
      - no record, error logged
-     - record with status 0x1B at the address with bits 4:0 cleared
+     - record with status 0x1B, or an earlier check's status, at the address with bits 4:0
+       cleared
    * - batch status 0x05 with RCR clear and CRAV set
      - no record
      - record written
@@ -581,7 +614,8 @@ cycle, and the front end takes the descriptor from the broadcast into staging. A
 example, is fetched as chunks of 16, 16 and 8 when staging is free.
 
 The children are dispatched in list order and may run on different engines at once. They use the
-batch's PASID. A child with Fence waits until all earlier children of the same batch have completed.
+batch's PASID. A child with Fence waits until all earlier children of the same batch have
+completed and their data beats have been accepted at the write port.
 If any earlier child completed with a status other than success, the fenced child and all later
 children are abandoned, without dispatch or record. A child that is itself a batch completes with
 0x10 and counts as failed. A fault on the list ends the fetch at the faulting line, and the
@@ -589,8 +623,10 @@ children fetched before it are still dispatched.
 
 The batch's record is written after the records of all children that were dispatched, with
 status 0x01 when all children succeeded, 0x05 when one did not or children were abandoned, and 0x06
-when the list fetch faulted. Its descriptors-completed field counts the children that completed.
-One batch per work queue can be in progress, and the queue's next descriptor waits behind it.
+when the list fetch faulted, whatever the children's status. Its descriptors-completed field counts
+the children that completed. The batch's end waits, like a fenced child, for its children's data
+beats to be accepted at the write port. One batch per work queue can be in progress, and the
+queue's next descriptor is not dispatched until the batch has completed.
 
 
 Registers
