@@ -110,12 +110,14 @@ route_final = $(if $(filter $(1),$(ECO_LEVELS)),$(call eco_results,$(1)),$(call 
 # The tree builder's own limits: skew within 25 ps, leaf slew within 70 ps at SS
 PNR_TREE_LIMITS := -max_skew 25 -max_sink_slew 70
 
-# The top's settings of laypnr's own, kept in the database from the tree on
+# The top's settings of laypnr's own, kept in the database from the tree on,
+# and its clock routing settings, made before each global route
 PNR_TOP_SETTINGS := $(CURDIR)/tools/pnr_top_settings.tcl
+PNR_TOP_ROUTES   := $(CURDIR)/tools/pnr_top_clock_routes.tcl
 
 route_flow = $(subst WORK_HOME=$(call pnr_work,$(1)),WORK_HOME=$(call route_work,$(1)),$(call pnr_flow,$(1))) \
 	TREE_LIMITS='$(PNR_TREE_LIMITS)' \
-	$(if $(filter dma_top,$(1)),TOOL_SETTINGS_TCL=$(PNR_TOP_SETTINGS))
+	$(if $(filter dma_top,$(1)),TOOL_SETTINGS_TCL=$(PNR_TOP_SETTINGS) TOOL_ROUTES_TCL=$(PNR_TOP_ROUTES))
 
 define route_inputs
 	test -s $(call pnr_results,$(1))/3_place.odb && test -s $(call pnr_results,$(1))/3_place.sdc
