@@ -33,3 +33,8 @@ if { [env_var_exists_and_non_empty SRAM_PIN_EDGE_BLOCKAGE] } {
     }
   }
 }
+
+# The routing tool's own net settings of the level, where it has any
+if { [env_var_exists_and_non_empty TOOL_ROUTES_TCL] } {
+  source $::env(TOOL_ROUTES_TCL)
+}
