@@ -275,6 +275,7 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
 
     set pins [pins_near_limit $report_file]
     set drive_index 0
+    set repeat_index 0
     for { set round 1 } { $round <= 4 && [llength $pins] > 0 } { incr round } {
       set drivers {}
       foreach pin $pins {
@@ -288,6 +289,34 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
         set inst [sta::sta_to_db_inst [[get_pins $driver_name] instance]]
         set old [[$inst getMaster] getName]
         set new [stronger_master $old]
+
+        # A long wire to a single load gets a repeater at its middle where the
+        # level asks for it, because a stronger driver does not reach past the
+        # resistance of the wire. At the top, wires across the strip's middle
+        # came back longer from each reroute, and their far ends stayed over
+        # the limit whatever drove them.
+        set iterm [$inst findITerm [lindex [split $driver_name /] end]]
+        set net [$iterm getNet]
+        set loads [lmap term [$net getITerms] { expr { [$term isInputSignal] ? $term : [continue] } }]
+        if { [info exists ::env(ECO_REPEAT_DISTANCE)] && [llength $loads] == 1 && [llength [$net getBTerms]] == 0
+             && ![$net isDoNotTouch] && [$net getSigType] == "SIGNAL" } {
+          lassign [$iterm getAvgXY] found x1 y1
+          lassign [[lindex $loads 0] getAvgXY] found x2 y2
+          set distance [expr { double(abs($x2 - $x1) + abs($y2 - $y1)) / [$block getDbUnitsPerMicron] }]
+          if { $distance > $::env(ECO_REPEAT_DISTANCE) } {
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] \
+              -buffer_name eco_repeater_${pass}_$repeat_index -net_name eco_repeat_net_${pass}_$repeat_index
+            set repeater [[lindex $loads 0] getNet]
+            set repeater [lindex [lmap term [$repeater getITerms] { expr { [$term isOutputSignal] ? [$term getInst] : [continue] } }] 0]
+            $repeater setLocation [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]
+            $repeater setPlacementStatus PLACED
+            dict set changed_cells [$repeater getName] new
+            puts [format "Round %d: %s gets %s halfway along %.1f um" $round $driver_name [$repeater getName] $distance]
+            incr repeat_index
+            incr resized
+            continue
+          }
+        }
 
         # A partition's pin, or a driver at its largest size, gets a buffer
         # beside it that drives the whole net instead

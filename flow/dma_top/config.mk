@@ -63,3 +63,5 @@ export ECO_SETUP_MARGIN  = 10
 export ECO_HOLD_MARGIN   = 10
 
 export ECO_PASSES        = 3
+# A wire to one load longer than this gets a repeater at its middle in the ECO
+export ECO_REPEAT_DISTANCE = 100
