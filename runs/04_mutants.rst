@@ -26,31 +26,55 @@ Survivors
 ---------
 
 Each survivor below was run with the mutant on and off over all twelve runs, and the writes at the
-mesh port were compared. None changed a write that the interface defines.
+mesh port were compared. None changed a write that the interface defines. The runs on the RTL of
+``33c7bd4`` left the same engine and front-end survivors under new numbers, given in parentheses.
+At the top they left 31 and 100, named in their rows, and with each of them the writes of all
+twelve runs matched the design's cycle for cycle.
 
 ======================================= ==========================================================
 Mutant                                  Why no run shows it
 ======================================= ==========================================================
-front end 18, a batch lane's ``active`` A lane cut in a batch retires an empty item, with no
-not reset                               record, in the first cycles after the reset, long before
+front end 18 (17), a batch lane's       A lane cut in a batch retires an empty item, with no
+``active`` not reset                    record, in the first cycles after the reset, long before
                                         any descriptor can be queued. Only the front end's queue
                                         pointer differs, and the next pick overwrites it. Only a
                                         run from an unknown start shows it (below).
-top 29 and engine 30, a faulting head   The read register reloads, or the SRAM is read, at a
-                                        faulting head. Only bytes whose enables are clear change.
-engine 3 and 99, bank select            Extra reads of bank 0 while bank 1 is selected; bank 0 is
+top 29, top 31 of ``33c7bd4`` and       The read register reloads, or the SRAM is read, at a
+engine 30 (29), a faulting head         faulting head. Only bytes whose enables are clear change.
+engine 3 and 99 (3 and 99), bank select Extra reads of bank 0 while bank 1 is selected; bank 0 is
                                         read again before its data is next used.
-engine 8 and 109, top 93, the CRC and   They matter only for a reset of one cycle. The reset is held
-compare units' reset and gate enables   for at least two edges at the pin, so the partitions are
-                                        reset for at least two cycles. 93 lets the compare unit
+engine 8 and 109 (8 and 110), top 93,   They matter only for a reset of one cycle. The reset is held
+the CRC and compare units' reset and    for at least two edges at the pin, so the partitions are
+gate enables                            reset for at least two cycles. 93 lets the compare unit
                                         move on during write stalls, and its result still arrives
                                         while the marked beat waits for it.
-top 101, the CRC result write enable    Extra writes land only in the free result slot.
-engine 28, ``setup_op[3]``              The front end dispatches operations 0 to 7 only, so the bit
+top 101 and top 100 of ``33c7bd4``, the Extra writes land only in the free result slot. The slot
+CRC result write enable                 index is the count after the pop, and at a count of 2 it
+                                        lies past the two entries, so the write is dropped.
+engine 28 (27), ``setup_op[3]``         The front end dispatches operations 0 to 7 only, so the bit
                                         is always 0.
 ======================================= ==========================================================
 
 These are weaknesses of the testbench that stay listed here.
+
+On ``33c7bd4`` the top's first run also left 26, bit 25 of the dispatch register's data stuck
+at 0. In the second dispatch beat that bit carries bit 25 of the record address, which every
+record address of the testbench had clear. Record lines are now scattered over address bits 44:6
+and 63:46, with bit 45 always set to keep records clear of the buffers, and two records still
+share a line. The top's second run catches 26 in ``test=arbiter``. The first runs used the earlier
+testbench and the second runs the new record addresses, each with ``signoff run
+signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``.
+
+============== ================ ================ ================ ================
+Level          All, first run   All, second run  Control, first   Control, second
+============== ================ ================ ================ ================
+dma_frontend   29 of 30         29 of 30         20 of 20         20 of 20
+dma_top        28 of 30         29 of 30         19 of 20         19 of 20
+dma_engine     26 of 30         26 of 30         18 of 20         18 of 20
+============== ================ ================ ================ ================
+
+Every level's bench passes its twelve runs on the new record addresses. They take 6.8 s together
+in Verilator, the same as on the earlier testbench.
 
 Front end 18
 ------------

@@ -59,17 +59,23 @@ package dma_bench_pkg;
     endfunction
   endclass
 
-  // Records are packed two to a line on purpose
+  // Records are packed two to a line on purpose. Line numbers are scattered over address bits 44:6
+  // and 63:46 by odd multipliers, so that those bits take both values. Bit 45 is always set to keep
+  // records clear of the buffers, and the low field alone keeps the lines distinct.
   class record_allocator;
-    address_t next;
+    address_t base;
+    longint unsigned taken = 0;
 
     function new(address_t base);
-      next = base;
+      this.base = base;
     endfunction
 
     function address_t take();
-      address_t slot = next;
-      next += 32;
+      longint unsigned line = taken >> 1;
+      address_t low = (line * 64'h9E37_79B9_7F4A_7C15) & 64'h7F_FFFF_FFFF;
+      address_t high = (line * 64'hC2B2_AE3D_27D4_EB4F) & 64'h3_FFFF;
+      address_t slot = base | high << 46 | low << 6 | (taken & 1) << 5;
+      taken++;
       return slot;
     endfunction
   endclass
