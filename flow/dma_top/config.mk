@@ -44,6 +44,11 @@ export MAX_ROUTING_LAYER    = M7
 # Placement
 export PLACE_DENSITY         = 0.30
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc_top.tcl
+# The nets on which B0's respin makes its changes (flow/b0_respin.tcl)
+export KEEP_NETS = u_write_arbiter.engine0_write_request u_write_arbiter.engine1_write_request \
+                   u_write_arbiter.engine2_write_request u_write_arbiter.engine3_write_request \
+                   u_write_arbiter.write_pointer_update u_write_arbiter.wrreq_hint_next \
+                   u_register_block.control_write
 export SPARE_CLOCK   = clk
 # The top's cell area grows by a third to a half after the clusters are placed,
 # most of it hold buffers and the slew repair of global route's long wires. The
