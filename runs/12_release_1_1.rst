@@ -371,9 +371,18 @@ call), and so is every figure that the record holds for the three A0 levels::
     dma_engine, -j 2, 14:58 to 15:41        SIGNOFF PASS dma_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     dma_top, -j 8, 16:58 to 18:13           SIGNOFF PASS dma_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-In each, the record check compared every recorded figure and passed (16, 16 and 17 items). B0's
-release run was not made: B0's record comes from the last run of ``b1fc060``'s call, and a release
-run after it, which takes about 50 minutes, could not end within this session.
+In each, the record check compared every recorded figure and passed (16, 16 and 17 items).
+
+B0's release run was made in the next session, on a fresh build of ``87c39a7`` (a clean clone,
+``make signoff-build`` with an empty ``HOME``, 02:28 to 02:46 on 2026-12-22). Its routed DEFs hash
+as the call's (top ``c182bf9deeea``, engine ``0589e46138ea``, front end ``b301abad0532``, B0
+``bd746b0e97e0``). The partitions' runs without flags, which the levels check reads, gave
+``SIGNOFF PASS`` with 29 checks each, and B0's release run (``-j 8``, 03:06 to 04:39) gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dma_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+with setup +8.1 ps and hold +17.2 ps, as recorded.
 
 CI (``.ci/run``, empty ``HOME``) passed on a clean clone of ``b1fc060`` in 14 min 9 s (18:15 to
 18:29, beside the call's top run on ten cores), on one of ``ea83542`` in 15 min 42 s (beside that
@@ -384,8 +393,6 @@ release runs used 14 of the 15 cores.
 Open
 ----
 
-- B0's sign-off run with ``--release`` (section Release runs; ``signoff/pending``, row
-  ``b0_release``).
 - Global route still ends over its adjusted capacity before detailed routing (6 gcell edges in
   the engine, 3 in the front end, 1 at the top, each by one track; detailed routing ends clean).
   No new attempt was made: the changes of this release opened no new angle on it
