@@ -16,11 +16,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set changed_nets {}
 
+# A0 keeps the nets that the respin takes over whole against repair, and the
+# flag would also bar the respin's own edits, so it is lifted here
 proc find_net { name } {
   set net [[ord::get_db_block] findNet $name]
   if { $net == "NULL" } {
     utl::error FLW 940 "Net $name is not in the A0 layout."
   }
+  $net setDoNotTouch 0
   return $net
 }
 
@@ -414,7 +417,7 @@ foreach mask $masks {
 # the read-back take; the stage's QN is the complement that the hint gate takes.
 set control_write [find_net u_register_block.control_write]
 set enable_flop [find_flop u_register_block.cfg_enable]
-set reset_net [inverted_net [[[find_flop u_reset_control.top_rst_n] findITerm QN] getNet]]
+set reset_low [[[find_flop u_reset_control.top_rst_n] findITerm QN] getNet]
 set data_flop [find_flop {u_register_bridge.request_data[1]}]
 set data_low [[$data_flop findITerm QN] getNet]
 
@@ -458,8 +461,12 @@ puts [format "  %-24s %s, %.1f um from its point" control_hint_off [$flop getNam
   [distance [centre $enable_flop] $flop_point]]
 
 set keep_clear [gate nor $flop_point [list $control_write $bit_low] b0_hint_off_keep]
-set reset_high [nearest_copy $reset_net $flop_point]
-puts "  reset taken from [$reset_net getName] at [$reset_high getName]"
+# The top's registers take the reset from the stage's QN, through its buffer
+# tree, with no inverter of it in A0, so a spare inverter beside the register
+# makes the true level from the nearest branch of that tree.
+set reset_branch [nearest_copy $reset_low $flop_point]
+set reset_high [gate inv $flop_point [list $reset_branch] b0_hint_off_reset]
+puts "  reset taken from [$reset_low getName] at [$reset_branch getName]"
 
 # next = control_write & data | ~control_write & bit & reset. The strobe holds
 # only out of reset, so one AOI22 gives the complement, and an inverter the D
