@@ -1,1 +1,1 @@
-c182bf9deeead9f4de35eec250b0f3d82fe0b94aaeecc542768d4545267dcd23  build/route/dma_top/dma_top.def
+a44e12bcb27dc39d4dddd2ec3978c6c64afbbb932e82225fc505dc35aca71d65  build/route/dma_top/dma_top.def
