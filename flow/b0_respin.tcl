@@ -238,8 +238,12 @@ global_route -start_incremental
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup slack in ps that an input must have to take a mask of two spare gates
+# Setup slack in ps that an input must have to take a mask of two spare gates.
+# A term's input needs less: the mask there drives one pin (35 ps at SS for
+# the pointer's update in the first B0 of the repaired RTL), while masks after
+# an AND-OR gate drive its loads, and at engine 3's request those took 159 ps.
 set mask_slack 150
+set term_slack 90
 
 # The input of an AND gate with the most setup slack, if it has mask_slack,
 # else such an input of an AND gate up to two levels ahead that drives only
@@ -289,6 +293,95 @@ proc maskable_input { net { depth 0 } } {
   return ""
 }
 
+# Inputs whose masks together mask a net driven by an AND-OR or OR-AND gate:
+# one input of each AND term of an AND-OR gate (the pin groups A, B, C), or
+# every input of one OR group of an OR-AND gate. An input short of
+# term_slack is replaced by the masks of its own driver, two levels up at
+# most, when it drives nothing else. With the repaired arbiter each engine
+# request is such a gate (a mux on its grant), and the pointer's update an
+# OA33, and masks after them lay on the path from wr_last to the pointer.
+proc input_slack { driver iterm } {
+  set pin [get_pins [string map {[ \\[ ] \\]} "[$driver getName]/[[$iterm getMTerm] getName]"]]
+  set slack [get_property $pin slack_max]
+  return [expr { [string is double -strict $slack] ? $slack : -1e9 }]
+}
+
+proc input_masks { driver iterm depth } {
+  if { [input_slack $driver $iterm] >= $::term_slack } {
+    return [list $iterm]
+  }
+  set net [$iterm getNet]
+  set loads [lsort -unique [lmap load [$net getITerms] { expr { [$load isInputSignal] ? [[$load getInst] getName] : [continue] } }]]
+  if { $depth < 2 && [llength $loads] == 1 && [llength [$net getBTerms]] == 0 } {
+    return [maskable_terms $net [expr { $depth + 1 }]]
+  }
+  return {}
+}
+
+proc maskable_terms { net { depth 0 } } {
+  set driver [driver_of $net]
+  if { $driver == "NULL" } {
+    return {}
+  }
+  set master [[$driver getMaster] getName]
+  set groups [dict create]
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      dict lappend groups [string index [[$iterm getMTerm] getName] 0] $iterm
+    }
+  }
+  if { [regexp {^AND\d} $master] } {
+    set groups [dict create A [concat {*}[dict values $groups]]]
+    set master AO
+  }
+  set inputs {}
+  if { [regexp {^AO\d} $master] } {
+    dict for {group iterms} $groups {
+      set found {}
+      foreach iterm [lsort -command [list compare_slack $driver] $iterms] {
+        set found [input_masks $driver $iterm $depth]
+        if { [llength $found] > 0 } {
+          break
+        }
+      }
+      if { [llength $found] == 0 } {
+        return {}
+      }
+      lappend inputs {*}$found
+    }
+  } elseif { [regexp {^OA\d} $master] } {
+    set best {}
+    dict for {group iterms} $groups {
+      set found {}
+      foreach iterm $iterms {
+        set masks [input_masks $driver $iterm $depth]
+        if { [llength $masks] == 0 } {
+          set found {}
+          break
+        }
+        lappend found {*}$masks
+      }
+      if { [llength $found] > 0 && ([llength $best] == 0 || [llength $found] < [llength $best]) } {
+        set best $found
+      }
+    }
+    set inputs $best
+  }
+  if { $depth == 0 } {
+    foreach iterm $inputs {
+      set inst [$iterm getInst]
+      puts [format "  %s: input %s of %s has %.1f ps" [$net getName] [[$iterm getMTerm] getName] \
+        [$inst getName] [input_slack $inst $iterm]]
+    }
+  }
+  return $inputs
+}
+
+# Inputs of a gate, the most setup slack first
+proc compare_slack { driver a b } {
+  return [expr { [input_slack $driver $b] > [input_slack $driver $a] ? 1 : -1 }]
+}
+
 # Change (a): record priority
 # forced = four records pending & ~record_grant, and each engine request and
 # the pointer's update are ANDed with ~forced = ~count | record_grant.
@@ -326,8 +419,15 @@ proc mean_point { points } {
 set masks {}
 foreach net [concat [list $update] $requests] name {pointer_update engine0_request engine1_request engine2_request engine3_request} {
   set input [maskable_input $net]
+  set terms [expr { $input == "" ? [maskable_terms $net] : {} }]
   if { $input != "" } {
     lappend masks [list $name $net $input [centre [$input getInst]]]
+  } elseif { [llength $terms] > 0 } {
+    set part 0
+    foreach input $terms {
+      lappend masks [list ${name}_$part $net $input [centre [$input getInst]]]
+      incr part
+    }
   } else {
     lappend masks [list $name $net "" [centre [driver_of $net]]]
   }
@@ -360,18 +460,34 @@ set far_forced [gate nor $register_point \
   b0_record_forced_far_source]
 set far_forced [gate buf $register_point [list $far_forced] b0_record_forced_far]
 
-set xs [lsort -integer [lmap mask [lreplace $masks $far_index $far_index] { lindex $mask 3 0 }]]
-set median [lindex $xs [expr { ([llength $xs] - 1) / 2 }]]
-set forced_west [gate inv $register_point [list $not_forced] b0_record_forced]
-set forced_east [gate inv $register_point [list $not_forced] b0_record_forced_b]
+# The other masks take forced in groups of up to three along the strip, each
+# group from a buffer of its own beside the registers (the cluster's XOR2x2),
+# fed by one inverter of ~forced. With a mask at each AND term of the requests
+# there are ten of them, and two x1 inverters for all of them took 158 ps at
+# SS with 347 ps of slew.
+set forced_source [gate inv $register_point [list $not_forced] b0_record_forced]
+set order {}
+set index 0
+foreach mask $masks {
+  if { $index != $far_index } {
+    lappend order [list $index [lindex $mask 3 0]]
+  }
+  incr index
+}
+set forced_of [dict create $far_index $far_forced]
+set count 0
+foreach entry [lsort -integer -index 1 $order] {
+  if { $count % 3 == 0 } {
+    set group_forced [gate buf $register_point [list $forced_source] b0_record_forced_[expr { $count / 3 }]]
+  }
+  dict set forced_of [lindex $entry 0] $group_forced
+  incr count
+}
 
 set index 0
 foreach mask $masks {
   lassign $mask name net input point
-  set forced [expr { [lindex $point 0] <= $median ? $forced_west : $forced_east }]
-  if { $index == $far_index } {
-    set forced $far_forced
-  }
+  set forced [dict get $forced_of $index]
   incr index
   if { $input != "" } {
     set source [$input getNet]
