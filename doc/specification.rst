@@ -1117,23 +1117,32 @@ Spare cells
 The A0 flops have only an inverted output, and in the A0 synthesis netlist an inverter also gives
 the true ``record_grant`` and ``record_pending_count[2]``, so both polarities are at hand. The
 layout of B0 (``flow/b0_respin.tcl``) takes each gate from the free spare nearest the point where
-it is needed, so that the x1 spares drive short wires. An engine request is driven by an AND tree
-in the routed A0 netlist, and it is masked at the input of that tree with the most setup slack (197
-to 303 ps at placement estimates), not at its output, so that the path from ``mesh_wrreq_ready``
-through the request keeps its A0 wires and delay. The masked input ``s`` becomes ``NOR2(~s,
-record_forced)``, an inverter and a NOR2 beside the gate that it feeds. The pointer's update comes
-from an AOI gate, which no single input can mask, so its loads move to two NOR2 gates beside them,
-fed by an inverter of the update. ``~record_forced`` is made once, by a NAND2 beside the two
-registers, and two inverters there drive ``record_forced`` to the near masks. Engine 3's mask
-stands about 85 um east of the registers, and with its forced through those inverters B0's pointer
-path missed setup by 58 to 78 ps at SS in flat timing, so it takes ``record_forced`` in two gates
-from the count's own QN: ``NOR2(~record_pending_count[2], record_grant)`` beside the registers,
-driven over the distance by the cluster's XOR2x2, the one x2 spare, with its other input tied low
-as a buffer. The hint register's AOI22 takes the data bit from a spare inverter of its own beside
-the bridge's data register: A0 makes that bit with an INVxp33 there, 55 um from the hint register's
-cluster, and with the AOI22 hung on its wire the net and its other load went over the slew limit at
-SS (432 ps against 320 ps in B0's sign-off run of the ``ea83542`` call, run record Release 1.1,
-section The one call). These are the cells of the layout, from the respin's log.
+it is needed, so that the x1 spares drive short wires. A0 keeps the seven nets that the respin
+takes over whole from global placement on (``KEEP_NETS`` in the top's settings), since the
+placement's timing repair would otherwise fold them into its own gates.
+
+An engine request is driven by an AND-OR gate in the routed A0 netlist (the mux on its grant), and
+it is masked at one input of each AND term, the input with the most setup slack, not at its
+output, so that the path from ``wr_last`` through the request to the round-robin pointer keeps its
+A0 wires and delay. Where a term's inputs have less than 90 ps of slack at placement estimates,
+the mask goes to the inputs of the gate that drives it, if that gate drives nothing else (engine 0).
+The pointer's update comes from an OA33, and all three inputs of its second OR group are masked. A
+masked input ``s`` becomes ``NOR2(~s, record_forced)``, an inverter and a NOR2 beside the gate that
+it feeds. ``~record_forced`` is made once, by a NAND2 beside the two registers, and an inverter
+there drives four buffers, each the XOR2x2 of a cluster near the registers with its other input
+tied low, which carry ``record_forced`` to the masks in groups of three along the strip. The mask
+farthest from the registers takes ``record_forced`` in two gates from the count's own QN,
+``NOR2(~record_pending_count[2], record_grant)`` beside the registers, through a fifth XOR2x2. With
+masks after the gates and two x1 inverters for ``record_forced``, B0's flat timing at SS missed
+setup by 59.7 ps on the path from ``wr_last`` to the pointer (run record Repairs and a new layout).
+
+The hint register takes the top's reset at its true level from a spare inverter beside it, fed by
+the nearest branch of the reset stage's QN, since the top's registers take the reset from the QN
+and A0 has no inverter of it. Its AOI22 takes the data bit from a spare inverter of its own beside
+the bridge's data register, because A0 makes that bit with an INVxp33 55 um from the hint register,
+and the AOI22 on its wire took the net over the slew limit at SS (432 ps against 320 ps in B0's
+sign-off run of the ``ea83542`` call, run record Release 1.1, section The one call). These are the
+cells of the layout, from the respin's log.
 
 .. list-table::
    :header-rows: 1
@@ -1141,20 +1150,21 @@ section The one call). These are the cells of the layout, from the respin's log.
    * - Function
      - Cells
    * - ``~record_forced``, from the true ``record_pending_count[2]`` and the inverted
-       ``record_grant``, and ``record_forced`` from it for the near masks
-     - 1 NAND2, 2 inverters
-   * - ``record_forced`` for engine 3's mask, from the inverted count and the true grant, and
+       ``record_grant``, and ``record_forced`` from it for four groups of masks
+     - 1 NAND2, 1 inverter, 4 XOR2x2
+   * - ``record_forced`` for the farthest mask, from the inverted count and the true grant, and
        its buffer
      - 1 NOR2, 1 XOR2x2
-   * - ``write_pointer_update & ~record_forced``, which takes the update's loads
-     - 2 NOR2, 1 INV
-   * - four engine requests, each masked at an input of its AND tree
-     - 4 NOR2, 4 inverters
+   * - ``write_pointer_update & ~record_forced``, masked at three inputs of its OA33
+     - 3 NOR2, 3 inverters
+   * - four engine requests, masked at nine inputs of their AND terms
+     - 9 NOR2, 9 inverters
    * - ``control_hint_off``
      - 1 SDFHx1
    * - its next state, ``control_write ? reg_wdata[1] : control_hint_off & rst_n``, with the
-       data bit made again beside the bridge's data register
-     - 1 NOR2, 1 AOI22, 2 inverters
+       data bit made again beside the bridge's data register and the reset's true level beside
+       the register
+     - 1 NOR2, 1 AOI22, 4 inverters
    * - read-back into bit 1 of the read data
      - 2 NAND2, 2 inverters
    * - ``control_hint_off_stage``, about halfway along the strip
@@ -1164,18 +1174,18 @@ section The one call). These are the cells of the layout, from the respin's log.
    * - ``wrreq_hint_next & ~control_hint_off_stage``
      - 1 NAND2, 1 INV
    * - total
-     - 34 gates (4 NAND2, 8 NOR2, 1 AOI22, 1 XOR2x2 and 20 inverters) and two SDFHx1, no clock
+     - 51 gates (4 NAND2, 14 NOR2, 1 AOI22, 5 XOR2x2 and 27 inverters) and two SDFHx1, no clock
        gate
 
 A top cluster holds two NAND2, two NOR2 and two inverters and one each of the other kinds. A NOR2
 with one input tied low can serve as an inverter and an AOI22 with one pair tied low as a NAND2,
-and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer. The 16 gates of
-the record priority come from six clusters, five of them at the masks and one beside the two
-registers, the flop and its 8 gates from four near the register block and its bridge, the stage from one
-halfway, the hint gate from one at the port, and the 8 inverters that carry the bit from clusters
-along the strip, each driving at most 60 um of wire. These are the cells of the respin's log for
-the layouts of release 1.1. Neither flop needs a clock gate, so both stay on
-their spares' ungated leaves (design review, R19), and each keeps its place in its scan chain.
+and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer. The 32 gates of
+the record priority come from clusters at the masks and beside the two registers, the flop and its
+gates from clusters near the register block and its bridge, the stage from one halfway, the hint
+gate from one at the port, and the 8 inverters that carry the bit from clusters along the strip,
+each driving at most 60 um of wire. These are the cells of the respin's log for the layouts of the
+repaired RTL. Neither flop needs a clock gate, so both stay on their spares' ungated leaves (design
+review, R19), and each keeps its place in its scan chain.
 
 What stays as in A0
 -------------------
@@ -1189,8 +1199,9 @@ the frozen A0 database.
 Checks so far
 -------------
 
-We ran the A0 testbench on the B0 sources in the simulator, all twelve runs of the sign-off
-bench. Eleven pass, with the same figures as on A0.
+We ran the A0 testbench on the B0 sources in the simulator, every test of the sign-off bench.
+All but the errors run pass (on the repaired RTL with B0's RTL patches and A0's bench), and B0's
+figures equal A0's (``make b0-bench``).
 
 .. list-table::
    :header-rows: 1
@@ -1199,18 +1210,24 @@ bench. Eleven pass, with the same figures as on A0.
      - A0
      - B0
    * - ``copy_bytes_per_cycle``
-     - 61.43
-     - 61.43
+     - 61.42
+     - 61.42
    * - ``cpl_to_wr_cycles``
      - 14
      - 14
+   * - ``crc_cpl_to_wr_cycles``
+     - 14
+     - 14
+   * - ``engine_move_bytes_per_cycle``
+     - 62.59
+     - 62.59
 
 Run on the B0 sources before B0's testbench patch, the errors run failed: it writes ones to every
 bit of ``CONTROL`` and expected A0's read value of 0x0000_0001, where B0 reads 0x0000_0003. The
 testbench patch (``eco/tb``) expects 3 on B0 and then clears bit 1, and adds three runs of B0's
 own (record priority at three, four and five pending, the starvation case with the waits above
 held to their bounds, and the hint-off bit around a reset of each domain). ``make b0-bench``
-passes all fifteen runs on the B0 sources, and ``make b0-bench-cases`` shows each new check fail
+passes all 22 runs on the B0 sources, and ``make b0-bench-cases`` shows each new check fail
 on A0's RTL or a bad patch. A copy of the sources with counters in the write arbiter showed the queue full in the
 copy_offsets and arbiter runs, with 2 and 7 forced grants, and both runs pass.
 
