@@ -9,9 +9,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # Outline: eight lane columns of one SRAM and its pin channel set the width. The
 # channels are 6 um wide because 5 um ones overflowed at the foot of the SRAM band
-# in the first global route.
+# in the first global route. The outline is fixed at the one that 47% utilization
+# gave at RTL freeze (117.072 x 168.21 um), since the height from the netlist's
+# estimate follows every change of the RTL.
 export SRAM_WIDTH          = 8.36
 export SRAM_CHANNEL        = 6.0
+export CORE_AREA           = 1.08 1.08 115.992 167.13
+export DIE_AREA            = 0 0 117.072 168.21
 export CORE_WIDTH          = 114.88
 export OUTLINE_UTILIZATION = 0.47
 export OUTLINE_MARGIN      = 1.08
