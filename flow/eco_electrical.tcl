@@ -318,6 +318,43 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
           }
         }
 
+        # A net with several loads whose farthest lies beyond that length gets
+        # a repeater halfway to the far loads, which it then drives
+        if { [info exists ::env(ECO_REPEAT_DISTANCE)] && [llength $loads] > 1 && [llength [$net getBTerms]] == 0
+             && ![$net isDoNotTouch] && [$net getSigType] == "SIGNAL" } {
+          lassign [$iterm getAvgXY] found x1 y1
+          set far_distance 0.0
+          set spans {}
+          foreach load $loads {
+            lassign [$load getAvgXY] found x2 y2
+            set span [expr { double(abs($x2 - $x1) + abs($y2 - $y1)) / [$block getDbUnitsPerMicron] }]
+            lappend spans [list $load $x2 $y2 $span]
+            set far_distance [expr { max($far_distance, $span) }]
+          }
+          if { $far_distance > $::env(ECO_REPEAT_DISTANCE) } {
+            set far [lmap entry $spans { expr { [lindex $entry 3] > $far_distance / 2 ? $entry : [continue] } }]
+            set far_x [expr { [tcl::mathop::+ {*}[lmap entry $far { lindex $entry 1 }]] / [llength $far] }]
+            set far_y [expr { [tcl::mathop::+ {*}[lmap entry $far { lindex $entry 2 }]] / [llength $far] }]
+            set far_pins [lmap entry $far {
+              set load [lindex $entry 0]
+              get_pins [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }]
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far_pins \
+              -location [list [expr { double($x1 + $far_x) / 2 / $dbu }] [expr { double($y1 + $far_y) / 2 / $dbu }]] \
+              -buffer_name eco_repeater_${pass}_$repeat_index -net_name eco_repeat_net_${pass}_$repeat_index
+            set repeater [[lindex $far 0 0] getNet]
+            set repeater [lindex [lmap term [$repeater getITerms] { expr { [$term isOutputSignal] ? [$term getInst] : [continue] } }] 0]
+            $repeater setPlacementStatus PLACED
+            dict set changed_cells [$repeater getName] new
+            puts [format "Round %d: %s gets %s halfway to %d of its %d loads, %.1f um away" $round $driver_name \
+              [$repeater getName] [llength $far] [llength $loads] $far_distance]
+            incr repeat_index
+            incr resized
+            continue
+          }
+        }
+
         # A partition's pin, or a driver at its largest size, gets a buffer
         # beside it that drives the whole net instead
         if { $new == "" } {
