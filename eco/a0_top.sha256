@@ -1,1 +1,1 @@
-a44e12bcb27dc39d4dddd2ec3978c6c64afbbb932e82225fc505dc35aca71d65  build/route/dma_top/dma_top.def
+a86d0e288c7fad4dc206af2381e23f1d19f67463ca5685a3d5be4b8acbeb0722  build/route/dma_top/dma_top.def
