@@ -297,9 +297,11 @@ proc maskable_input { net { depth 0 } } {
 # one input of each AND term of an AND-OR gate (the pin groups A, B, C), or
 # every input of one OR group of an OR-AND gate. An input short of
 # term_slack is replaced by the masks of its own driver, two levels up at
-# most, when it drives nothing else. With the repaired arbiter each engine
-# request is such a gate (a mux on its grant), and the pointer's update an
-# OA33, and masks after them lay on the path from wr_last to the pointer.
+# most, when it drives nothing else, and is masked itself otherwise: a mask
+# at an input delays only the paths through it, and one after the gate all of
+# them. With the repaired arbiter each engine request is such a gate (a mux
+# on its grant), and the pointer's update an OA33, and masks after them lay
+# on the path from wr_last to the pointer.
 proc input_slack { driver iterm } {
   set pin [get_pins [string map {[ \\[ ] \\]} "[$driver getName]/[[$iterm getMTerm] getName]"]]
   set slack [get_property $pin slack_max]
@@ -313,9 +315,12 @@ proc input_masks { driver iterm depth } {
   set net [$iterm getNet]
   set loads [lsort -unique [lmap load [$net getITerms] { expr { [$load isInputSignal] ? [[$load getInst] getName] : [continue] } }]]
   if { $depth < 2 && [llength $loads] == 1 && [llength [$net getBTerms]] == 0 } {
-    return [maskable_terms $net [expr { $depth + 1 }]]
+    set upstream [maskable_terms $net [expr { $depth + 1 }]]
+    if { [llength $upstream] > 0 } {
+      return $upstream
+    }
   }
-  return {}
+  return [list $iterm]
 }
 
 proc maskable_terms { net { depth 0 } } {
@@ -350,22 +355,19 @@ proc maskable_terms { net { depth 0 } } {
       lappend inputs {*}$found
     }
   } elseif { [regexp {^OA\d} $master] } {
-    set best {}
+    # The OR group whose least input slack is greatest
+    set best_group ""
+    set best_slack 0
     dict for {group iterms} $groups {
-      set found {}
-      foreach iterm $iterms {
-        set masks [input_masks $driver $iterm $depth]
-        if { [llength $masks] == 0 } {
-          set found {}
-          break
-        }
-        lappend found {*}$masks
-      }
-      if { [llength $found] > 0 && ([llength $best] == 0 || [llength $found] < [llength $best]) } {
-        set best $found
+      set least [tcl::mathfunc::min {*}[lmap iterm $iterms { input_slack $driver $iterm }]]
+      if { $best_group == "" || $least > $best_slack } {
+        set best_group $group
+        set best_slack $least
       }
     }
-    set inputs $best
+    foreach iterm [dict get $groups $best_group] {
+      lappend inputs {*}[input_masks $driver $iterm $depth]
+    }
   }
   if { $depth == 0 } {
     foreach iterm $inputs {
