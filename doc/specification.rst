@@ -41,27 +41,26 @@ in the top.
    * - ``dma_engine``
      - ``u_engine0`` to ``u_engine3``
      - 22,000 each
-     - 34,491 each
+     - 35,147 each
      - 16 ``fakeregfile_128x64`` (1R1W)
      - 47%
    * - ``dma_frontend``
      - ``u_frontend``
      - 19,000
-     - 16,980
+     - 17,063
      - 6 ``fakeram7_64x256`` (1RW)
      - 52%
    * - ``dma_top``
      - top
      - 10,000 of its own
-     - 14,985 of its own
+     - 15,318 of its own
      - none
      - set by the floorplan
 
-The first estimate was about 117,000 cells and 70 SRAMs. Synthesis of the frozen RTL gives
-about 170,000 cells (169,929: four engines of 34,491, the front end's 16,980 and the top's
-14,985), with the same 70 SRAMs. Synthesis reads each level's func constraints, and the front end
-came out 58 cells larger (16,922 before) once they derated the SRAMs' checks and gave the outputs
-a minimum load (release 1.1). Most of the difference is in the engines. Their datapath width
+The first estimate was about 117,000 cells and 70 SRAMs. Synthesis of the RTL gives about 173,000
+cells (172,969: four engines of 35,147, the front end's 17,063 and the top's 15,318), with the same
+70 SRAMs. Synthesis reads each level's func constraints, which derate the SRAMs' checks and give
+the partitions' outputs a minimum load. Most of the difference is in the engines. Their datapath width
 ``DATAPATH_BYTES`` lives in ``dma_pkg`` and stays at 64, although 32 would roughly halve the
 rotator and the CRC fold, because the function asks for a CRC32C folded at 64 bytes per cycle and
 a rotator across the whole 64-byte line, so that each engine copies one line per cycle (76.8 GB/s
@@ -918,17 +917,17 @@ chain, and spare inputs are tied through M2 or above, so that a metal-only chang
      - 2 scan flops, 1 clock gate, 3 NAND2, 3 NOR2, 2 INV, AOI22, OAI22 and XOR2, and a tie cell
      - 2.06 um²
      - 70
-     - 147.0 um², 2.14% of 6,854.7 um²
+     - 147.0 um², 2.10% of 7,001.1 um²
    * - front end
      - as the engine
      - 2.06 um²
-     - 34
-     - 71.4 um², 2.05% of 3,477.0 um²
+     - 35
+     - 73.5 um², 2.12% of 3,462.7 um²
    * - top
      - 1 scan flop, 1 clock gate, 2 NAND2, 2 NOR2, 2 INV, AOI22, OAI22 and XOR2, and a tie cell
      - 1.52 um²
-     - 72
-     - 112.7 um², 2.22% of 5,076.5 um²
+     - 73
+     - 114.1 um², 2.30% of 4,966.7 um²
 
 The clusters are placed after global placement on a square grid over the flops. A grid point
 covers the flops within 18 um, which leaves 2 um for legalization, so the pitch is 25.5 um, and
@@ -937,8 +936,8 @@ centre lies under a macro). The tree, the hold buffers and the electrical ECO ad
 that point, so each level sizes its clusters for the cell area that it expects after routing
 (``SPARE_AREA_GROWTH``: 16% in the engine, 18% in the front end and 45% at the top), and the
 clusters that the grid leaves short go to the grid cells with the fewest flops, away from the
-densest logic. The figures in the table are those of the layouts of release 1.1 (``make
-spares-routed``).
+densest logic. The figures in the table are those of the dev build of the repaired design's layouts at
+``6e9dd48`` (``make spares-routed``).
 
 The top's flops are spread thinly along the strip, so its grid needs about as many clusters as an
 engine's. Each cluster holds one flop, and the rest of the 2% is in gates. A B0 change then
@@ -1232,10 +1231,11 @@ on A0's RTL or a bad patch. A copy of the sources with counters in the write arb
 copy_offsets and arbiter runs, with 2 and 7 forced grants, and both runs pass.
 
 Synthesis of the B0 top with the A0 top's script and constraints (``make synth-dma_top_b0``, in
-the release run) gives 15,056 standard cells (3,887 registers in its estimate, the two new ones
-among them), against 14,985 for A0. Synthesis restructures the logic around the changes, so these 71 cells
-are not the count of the ECO, which is the table above.
+the ``make signoff`` call of ``99a2cbf``) gives 15,219 standard cells, against 15,318 for A0.
+Synthesis restructures the logic around the changes, so the difference is not the count of the
+ECO, which is the table above.
 
-B0 is signed off: the release run's sign-off of ``dma_top_b0`` passed, with its frozen table, the
-equivalence against this synthesis and B0's own bench runs, and the XOR of device layers and M1
-against A0 is empty (``runs/10_release.rst``).
+B0 of release 1.1 is signed off: its sign-off run passed, with its frozen table, the equivalence
+against its synthesis and B0's own bench runs, and the XOR of device layers and M1 against A0 was
+empty (run record Release 1.1). B0 of the repaired design is not yet: its respin misses setup in
+flat timing on the current A0 (run record Repairs, section After the call).

@@ -63,6 +63,13 @@ release 1.1 (b1fc060)          dma_engine     GDS, sign-off +2.2      0        +
 release 1.1 (b1fc060)          dma_frontend   GDS, sign-off +7.9      0        +17.2     3          0     3,439
 release 1.1 (b1fc060)          dma_top        GDS, sign-off +38.2     0        +17.2     1          0     4,725
 release 1.1 (b1fc060)          dma_top_b0     GDS, sign-off +8.1      0        +17.2     0 (ECO)    0     4,725
+call of 99a2cbf (repairs)      dma_engine     GDS, sign-off +14.5     0        +7.7      5          0     6,888
+call of 99a2cbf (repairs)      dma_frontend   GDS, sign-off +16.3     0        +16.1     15         0     3,425
+call of 99a2cbf (repairs)      dma_top        GDS, sign-off +29.5     0        +17.1     3          0     4,642
+call of 99a2cbf (repairs)      dma_top_b0     GDS, flat     +10.0     0        +10.1     0 (ECO)    -     4,642
+dev build of 6e9dd48           dma_engine     GDS, --only   +5.4      0        +17.6     8          -     -
+dev build of 6e9dd48           dma_top        GDS, tool     +10.5     0        +16.2     1          -     -
+dev build of 6e9dd48           dma_top_b0     GDS, flat     -89.8     -618.2   +16.2     0 (ECO)    -     -
 ============================== ============== ============= ========= ======== ========= ========== ===== ==========
 
 Area is the standard-cell area without macros. "tool" is the layout tool's timer on extracted
@@ -96,3 +103,6 @@ writes it (``signoff run signoff/LEVEL.toml --record``), and later runs must sta
 - ``12_release_1_1.rst``: release 1.1: derated SRAM checks, the minimum output load, spares at 2%
   after routing, where the top's area grows, fixed top pins, B0's start and its masks, the call
   and the release runs
+- ``13_repairs.rst``: seven RTL repairs and their tests, the restored M7 and crossing checks, the
+  top's clock trunks and repeaters, B0's masks on the new A0, the call of ``99a2cbf`` and the
+  engine's fixed outline
