@@ -257,15 +257,17 @@ group buffers (108 ps, 236 ps of slew) and a buffer to engine 0's mask at ``_222
 that made ``record_forced`` by a NOR2 beside each group, from the count's QN and A0's inverter of
 the grant, loaded that inverter with five long wires and missed by 407.7 ps, and one with a NOR2
 beside the registers for each group's buffer loaded it with five inputs and missed by 155.5 ps on
-the grant's own paths (``record_grant`` to ``mesh_rdcpl_ready``); neither was kept.
+the grant's own paths (``record_grant`` to ``mesh_rdcpl_ready``); two such NOR2s, each feeding
+half the buffers, still missed by 113.8 ps on the path from ``record_grant``. None was kept: A0's
+inverter of the grant has no load to spare.
 
 Open
 ----
 
 - B0's setup on the A0 of ``6e9dd48`` (-89.8 ps in flat timing at SS): ``record_forced`` must
   reach eleven masks on the pointer path sooner without loading A0's inverter of the grant, for
-  example from the count's x4 QN through two NOR2 sources that each feed two or three group
-  buffers (``signoff/pending``, row ``b0_setup``).
+  example from a spare inverter of the grant's own QN beside the registers, or with fewer masks
+  on the pointer path (``signoff/pending``, row ``b0_setup``).
 - The call of the current layouts, with ``--record``, and its release runs
   (``signoff/pending``, row ``signoff_call``).
 - The engine's utilization after routing, 48.01% on its fixed outline.
