@@ -261,6 +261,9 @@ the grant's own paths (``record_grant`` to ``mesh_rdcpl_ready``); two such NOR2s
 half the buffers, still missed by 113.8 ps on the path from ``record_grant``. None was kept: A0's
 inverter of the grant has no load to spare.
 
+CI (``.ci/run``, empty ``HOME``) passed on a clean clone of ``99a2cbf`` in 18 min 20 s, beside
+that call's build, and on one of ``67d05ea`` in 15 min 59 s.
+
 Open
 ----
 
