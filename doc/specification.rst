@@ -1141,7 +1141,9 @@ and A0 has no inverter of it. Its AOI22 takes the data bit from a spare inverter
 the bridge's data register, because A0 makes that bit with an INVxp33 55 um from the hint register,
 and the AOI22 on its wire took the net over the slew limit at SS (432 ps against 320 ps in B0's
 sign-off run of the ``ea83542`` call, run record Release 1.1, section The one call). These are the
-cells of the layout, from the respin's log.
+cells of the respin's log in the ``make signoff`` call of ``99a2cbf``. On the A0 of ``6e9dd48``,
+whose engine outline is fixed, the respin masks thirteen inputs (three for engine 3 as well) and
+misses setup (run record Repairs, section After the call).
 
 .. list-table::
    :header-rows: 1
@@ -1182,8 +1184,7 @@ and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer.
 the record priority come from clusters at the masks and beside the two registers, the flop and its
 gates from clusters near the register block and its bridge, the stage from one halfway, the hint
 gate from one at the port, and the 8 inverters that carry the bit from clusters along the strip,
-each driving at most 60 um of wire. These are the cells of the respin's log for the layouts of the
-repaired RTL. Neither flop needs a clock gate, so both stay on their spares' ungated leaves (design
+each driving at most 60 um of wire, in the same log. Neither flop needs a clock gate, so both stay on their spares' ungated leaves (design
 review, R19), and each keeps its place in its scan chain.
 
 What stays as in A0

@@ -465,7 +465,7 @@ set far_forced [gate buf $register_point [list $far_forced] b0_record_forced_far
 # The other masks take forced in groups of up to three along the strip, each
 # group from a buffer of its own beside the registers (the cluster's XOR2x2),
 # fed by one inverter of ~forced. With a mask at each AND term of the requests
-# there are ten of them, and two x1 inverters for all of them took 158 ps at
+# there were eleven of them, and two x1 inverters for all of them took 158 ps at
 # SS with 347 ps of slew.
 set forced_source [gate inv $register_point [list $not_forced] b0_record_forced]
 set order {}

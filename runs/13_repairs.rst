@@ -268,7 +268,7 @@ Open
 ----
 
 - B0's setup on the A0 of ``6e9dd48`` (-89.8 ps in flat timing at SS): ``record_forced`` must
-  reach eleven masks on the pointer path sooner without loading A0's inverter of the grant, for
+  reach its thirteen masks on the pointer path sooner without loading A0's inverter of the grant, for
   example from a spare inverter of the grant's own QN beside the registers, or with fewer masks
   on the pointer path (``signoff/pending``, row ``b0_setup``).
 - The call of the current layouts, with ``--record``, and its release runs
