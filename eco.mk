@@ -112,3 +112,13 @@ a0-release-hash: $(A0_TOP_DEF)
 	sha256sum $(A0_TOP_DEF) > $(A0_TOP_HASH)
 
 $(B0_ROUTE)/dma_top.gds: | a0-release-check
+
+# The respin ranks the inputs that it may mask by flat timing of A0 at SS,
+# the table that the flat session of A0 writes in func mode
+export B0_PIN_SLACKS := $(CURDIR)/build/flat/func_slow/flat.pin_slacks.tsv
+
+$(B0_ROUTE)/dma_top.gds: $(B0_PIN_SLACKS)
+
+$(B0_PIN_SLACKS): $(call route_work,dma_top)/dma_top.gds $(CURDIR)/flow/flat_timing.tcl
+	$(MAKE) --no-print-directory flat-timing-slow
+	test -s $@

@@ -233,78 +233,47 @@ proc nearest_copy { net point } {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Timing of the A0 layout ranks the inputs of the gates that the respin may
-# mask; placement-based wire estimates serve for that ranking.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Setup slack in ps that an input must have to take a mask of two spare gates.
-# A term's input needs less: the mask there drives one pin (35 ps at SS for
-# the pointer's update in the first B0 of the repaired RTL), while masks after
-# an AND-OR gate drive its loads, and at engine 3's request those took 159 ps.
-set mask_slack 150
-set term_slack 90
-
-# The input of an AND gate with the most setup slack, if it has mask_slack,
-# else such an input of an AND gate up to two levels ahead that drives only
-# the next one. ANDing any one input of an AND tree with a signal ANDs its
-# output with it.
-proc maskable_input { net { depth 0 } } {
-  set driver [driver_of $net]
-  if { $driver == "NULL" || ![regexp {^AND\d} [[$driver getMaster] getName]] } {
-    return ""
-  }
-  set best ""
-  set best_slack 0
-  set upstream {}
-  foreach iterm [$driver getITerms] {
-    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    set pin [get_pins [string map {[ \\[ ] \\]} "[$driver getName]/[[$iterm getMTerm] getName]"]]
-    set slack [get_property $pin slack_max]
-    if { ![string is double -strict $slack] } {
-      continue
-    }
-    if { $best == "" || $slack > $best_slack } {
-      set best $iterm
-      set best_slack $slack
-    }
-    # An input from another AND gate that drives only this one is an input of
-    # the same AND tree, so a mask at one of its inputs masks the request alike
-    set input_net [$iterm getNet]
-    set loads [lmap load [$input_net getITerms] { expr { [$load isInputSignal] ? $load : [continue] } }]
-    if { [llength $loads] == 1 && [llength [$input_net getBTerms]] == 0 } {
-      lappend upstream $input_net
-    }
-  }
-  if { $best != "" && $best_slack >= $::mask_slack } {
-    puts [format "  %s: input %s of %s has %.1f ps" [$net getName] [[$best getMTerm] getName] [$driver getName] $best_slack]
-    return $best
-  }
-  if { $depth < 2 } {
-    foreach input_net $upstream {
-      set found [maskable_input $input_net [expr { $depth + 1 }]]
-      if { $found != "" } {
-        return $found
-      }
-    }
-  }
-  return ""
+# Setup slack at SS of the A0 top's cell inputs, from flat timing of A0 with
+# the partitions' own netlists and parasitics (B0_PIN_SLACKS), ranks the
+# inputs that the respin may mask. The top's own timing on the partitions'
+# views reads paths from the engines up to 150 ps better than flat timing.
+if { ![env_var_exists_and_non_empty B0_PIN_SLACKS] || ![file exists $::env(B0_PIN_SLACKS)] } {
+  utl::error FLW 954 "The flat timing table of A0 (B0_PIN_SLACKS) is missing."
 }
+set pin_slacks [dict create]
+set source [open $::env(B0_PIN_SLACKS)]
+foreach line [split [read $source] \n] {
+  if { $line == "" } {
+    continue
+  }
+  if { [llength [set fields [split $line \t]]] != 2 } {
+    utl::error FLW 955 "Unparsed line in $::env(B0_PIN_SLACKS): $line"
+  }
+  dict set pin_slacks {*}$fields
+}
+close $source
+puts "B0 respin: flat setup slacks of [dict size $pin_slacks] A0 pins"
+
+# Setup slack in ps that an input of a request's own gate must have to take a
+# mask of two spare gates (about 60 ps with the wires to a cluster); with less,
+# the mask goes to the inputs of the gate that drives it.
+set term_slack 150
 
 # Inputs whose masks together mask a net driven by an AND-OR or OR-AND gate:
 # one input of each AND term of an AND-OR gate (the pin groups A, B, C), or
 # every input of one OR group of an OR-AND gate. An input short of
-# term_slack is replaced by the masks of its own driver, two levels up at
-# most, when it drives nothing else, and is masked itself otherwise: a mask
+# term_slack is replaced by the masks of its own driver, one level up, when
+# it drives nothing else, and is masked itself otherwise: a mask
 # at an input delays only the paths through it, and one after the gate all of
 # them. With the repaired arbiter each engine request is such a gate (a mux
 # on its grant), and the pointer's update an OA33, and masks after them lay
 # on the path from wr_last to the pointer.
 proc input_slack { driver iterm } {
-  set pin [get_pins [string map {[ \\[ ] \\]} "[$driver getName]/[[$iterm getMTerm] getName]"]]
-  set slack [get_property $pin slack_max]
+  set name "[$driver getName]/[[$iterm getMTerm] getName]"
+  if { ![dict exists $::pin_slacks $name] } {
+    utl::error FLW 956 "$name is not in the flat timing table of A0."
+  }
+  set slack [dict get $::pin_slacks $name]
   return [expr { [string is double -strict $slack] ? $slack : -1e9 }]
 }
 
@@ -314,7 +283,7 @@ proc input_masks { driver iterm depth } {
   }
   set net [$iterm getNet]
   set loads [lsort -unique [lmap load [$net getITerms] { expr { [$load isInputSignal] ? [[$load getInst] getName] : [continue] } }]]
-  if { $depth < 2 && [llength $loads] == 1 && [llength [$net getBTerms]] == 0 } {
+  if { $depth == 0 && [llength $loads] == 1 && [llength [$net getBTerms]] == 0 } {
     set upstream [maskable_terms $net [expr { $depth + 1 }]]
     if { [llength $upstream] > 0 } {
       return $upstream
@@ -385,22 +354,17 @@ proc compare_slack { driver a b } {
 }
 
 # Change (a): record priority
-# forced = four records pending & ~record_grant, and each engine request and
-# the pointer's update are ANDed with ~forced = ~count | record_grant.
-# A request that an AND gate drives takes the mask at that gate's input with
-# the most slack, so that the AND's output and the arbiter's path from the
-# port's ready input keep their A0 wires and delay. There the masked input is
-# s & ~forced = NOR2(~s, forced): an inverter of s and a NOR2 beside the AND.
-# The pointer's update comes from an AOI, which no single input can mask: its
-# loads move to masked copies NOR2(~update, forced), with the inverter of the
-# update beside its driver.
-# forced = count & ~grant is made once, beside the two registers, as
-# ~forced = NAND2(count, ~grant) from A0's own inverter of the count's QN and
-# the grant's QN, each of which gains one short load, and two inverters in the
-# same place drive forced to the masks west and east of the median mask.
-# The masks stand 10 to 15 um from the nearest spares and up to 150 um apart,
-# so each long wire has an x1 driver of its own and few loads: a single
-# inverter driving all four request masks took 205 ps at SS (33 fF).
+# forced = four records pending & ~record_grant. Each engine request is ANDed
+# with ~forced, and the pointer's load with it too.
+# A request is masked at inputs of its own gates (one input of each AND term
+# of the AND-OR mux on its grant), so that the request's output and the
+# arbiter's path from the port's ready input keep their A0 wires and delay.
+# The pointer's update comes from an OR-AND gate whose first OR group is the
+# requests' OR, on the arbiter's longest paths: the inputs of its other OR
+# group are masked, but for an engine's request, which is masked already.
+# There a masked input s becomes s & ~forced = NOR2(~s, forced), a NOR2
+# beside the gate, with ~s the input of A0's inverter where an inverter
+# drives s, else a spare inverter beside the NOR2.
 set count_flop [find_flop {u_completion_writer.record_pending_count[2]}]
 set grant_flop [find_flop u_write_arbiter.record_grant]
 
@@ -417,73 +381,96 @@ proc mean_point { points } {
     [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]]
 }
 
-# Where each mask stands: the AND input that it takes, or the update's driver
+# Where each mask stands: the gate input that it takes
 set masks {}
-foreach net [concat [list $update] $requests] name {pointer_update engine0_request engine1_request engine2_request engine3_request} {
-  set input [maskable_input $net]
-  set terms [expr { $input == "" ? [maskable_terms $net] : {} }]
-  if { $input != "" } {
-    lappend masks [list $name $net $input [centre [$input getInst]]]
-  } elseif { [llength $terms] > 0 } {
-    set part 0
-    foreach input $terms {
-      lappend masks [list ${name}_$part $net $input [centre [$input getInst]]]
-      incr part
+foreach net [concat $requests [list $update]] name {engine0_request engine1_request engine2_request engine3_request pointer_update} {
+  set terms [maskable_terms $net]
+  if { [llength $terms] == 0 } {
+    utl::error FLW 953 "No inputs of [$net getName]'s gate can take its masks."
+  }
+  set part 0
+  foreach input $terms {
+    if { [lsearch -exact $requests [$input getNet]] >= 0 } {
+      puts "  [$net getName]: input [[$input getMTerm] getName] of [[$input getInst] getName] is a request, masked at its gates"
+      continue
     }
-  } else {
-    lappend masks [list $name $net "" [centre [driver_of $net]]]
+    lappend masks [list ${name}_$part $net $input [centre [$input getInst]]]
+    incr part
   }
 }
 
 set register_point [mean_point [list [centre $count_flop] [centre $grant_flop]]]
-set not_forced [gate nand $register_point \
-  [list [inverted_net [[$count_flop findITerm QN] getNet]] [[$grant_flop findITerm QN] getNet]] \
-  b0_record_not_forced]
+set count_low [[$count_flop findITerm QN] getNet]
+set grant_low [[$grant_flop findITerm QN] getNet]
 
-# The mask farthest from the registers, at engine 3's request 85 um east of
-# them, lies on the arbiter's pointer path, and through two inverters its
-# forced came 78 ps late at SS. It takes forced in two gates from the count's
-# own QN instead, NOR2(~count, grant) beside the registers, driven over the
-# distance by the cluster's XOR2x2 with its other input tied low, the one x2
-# spare, as a buffer.
+# The masks take forced = NOR2(~count, grant), from the count's own x4 QN, in
+# pairs along the strip. Each pair has an XOR2x2 buffer, the x2 spare of a
+# cluster near the registers with its other input tied low, that drives the
+# wires to its two masks, and a NOR2 beside that buffer, so that no x1 gate
+# drives a long wire to more than two inputs. The mask farthest from the
+# registers takes the buffer nearest them, with the pointer's masks, whose
+# paths have room. The true grant comes from a spare inverter of the grant's
+# QN beside the registers for each two NOR2s, since A0's inverter of the
+# grant has no load to spare: NOR2s on it missed setup on the grant's own
+# paths.
 set far_index -1
 set far_distance 0
 set index 0
 foreach mask $masks {
   set here [distance $register_point [lindex $mask 3]]
-  if { $here > $far_distance } {
+  if { ![string match pointer_* [lindex $mask 0]] && $here > $far_distance } {
     set far_index $index
     set far_distance $here
   }
   incr index
 }
-set far_forced [gate nor $register_point \
-  [list [[$count_flop findITerm QN] getNet] [inverted_net [[$grant_flop findITerm QN] getNet]]] \
-  b0_record_forced_far_source]
-set far_forced [gate buf $register_point [list $far_forced] b0_record_forced_far]
-
-# The other masks take forced in groups of up to three along the strip, each
-# group from a buffer of its own beside the registers (the cluster's XOR2x2),
-# fed by one inverter of ~forced. With a mask at each AND term of the requests
-# there were eleven of them, and two x1 inverters for all of them took 158 ps at
-# SS with 347 ps of slew.
-set forced_source [gate inv $register_point [list $not_forced] b0_record_forced]
+set first [list $far_index]
 set order {}
 set index 0
 foreach mask $masks {
-  if { $index != $far_index } {
+  if { [string match pointer_* [lindex $mask 0]] } {
+    lappend first $index
+  } elseif { $index != $far_index } {
     lappend order [list $index [lindex $mask 3 0]]
   }
   incr index
 }
-set forced_of [dict create $far_index $far_forced]
+set groups [list $first]
 set count 0
 foreach entry [lsort -integer -index 1 $order] {
-  if { $count % 3 == 0 } {
-    set group_forced [gate buf $register_point [list $forced_source] b0_record_forced_[expr { $count / 3 }]]
+  if { $count % 2 == 0 } {
+    lappend groups {}
   }
-  dict set forced_of [lindex $entry 0] $group_forced
+  lset groups end [concat [lindex $groups end] [lindex $entry 0]]
   incr count
+}
+# Buffers: the pointer's group takes the one nearest the registers, and the
+# pairs take the next ones in the order of their places along the strip, so
+# that no buffer's wire doubles back across the registers
+set buffers {}
+foreach members $groups {
+  set buffer_net [gate buf $register_point [list ""] b0_record_forced_[llength $buffers]]
+  lappend buffers [list $buffer_net [driver_of $buffer_net]]
+}
+set pair_buffers [lsort -integer -index 1 [lmap entry [lrange $buffers 1 end] {
+  list $entry [lindex [centre [lindex $entry 1]] 0]
+}]]
+set buffers [concat [lrange $buffers 0 0] [lmap entry $pair_buffers { lindex $entry 0 }]]
+
+# Each pair of NOR2s shares an inverter of the grant beside the registers
+set forced_of [dict create]
+set group 0
+foreach members $groups entry $buffers {
+  lassign $entry group_forced buffer
+  if { $group % 2 == 0 } {
+    set grant_high [gate inv $register_point [list $grant_low] b0_record_grant_[expr { $group / 2 }]]
+  }
+  set group_source [gate nor [centre $buffer] [list $count_low $grant_high] [$group_forced getName]_source]
+  join_pin $buffer A $group_source
+  foreach member $members {
+    dict set forced_of $member $group_forced
+  }
+  incr group
 }
 
 set index 0
@@ -491,40 +478,19 @@ foreach mask $masks {
   lassign $mask name net input point
   set forced [dict get $forced_of $index]
   incr index
-  if { $input != "" } {
-    set source [$input getNet]
-    set source_n [gate inv $point [list $source] b0_${name}_source_n]
-    set masked [gate nor $point [list $source_n $forced] b0_${name}]
-    join_pin [$input getInst] [[$input getMTerm] getName] $masked
-    puts "  [$net getName]: masked at [[$input getInst] getName]/[[$input getMTerm] getName]"
+  set source [$input getNet]
+  set masked [gate nor $point [list "" $forced] b0_${name}]
+  set mask_gate [driver_of $masked]
+  set source_driver [driver_of $source]
+  if { $source_driver != "NULL" && [regexp {^INVx} [[$source_driver getMaster] getName]] } {
+    set source_n [[lindex [lmap iterm [$source_driver getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0] getNet]
+    puts "  ~[$source getName] is [$source_n getName], the input of [$source_driver getName]"
   } else {
-    set net_n [gate inv $point [list $net] b0_${name}_n]
-    set inverter [driver_of $net_n]
-    set loads [lmap iterm [$net getITerms] {
-      expr { [$iterm isInputSignal] && [$iterm getInst] != $inverter ? $iterm : [continue] }
-    }]
-    # An x1 NOR2 takes up to three of the loads; with more, the loads farther
-    # east go to a second NOR2 beside them.
-    set loads [lsort -integer -index 0 [lmap iterm $loads { list [lindex [centre [$iterm getInst]] 0] $iterm }]]
-    set groups [list [lrange $loads 0 2]]
-    if { [llength $loads] > 3 } {
-      set half [expr { ([llength $loads] + 1) / 2 }]
-      set groups [list [lrange $loads 0 [expr { $half - 1 }]] [lrange $loads $half end]]
-    }
-    set suffix ""
-    foreach group $groups {
-      set members [lmap entry $group { lindex $entry 1 }]
-      set group_point [mean_point [lmap iterm $members { centre [$iterm getInst] }]]
-      set masked [gate nor $group_point [list $net_n $forced] b0_${name}${suffix}]
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $masked
-      }
-      mark_changed $net $masked
-      puts "  [$net getName]: [llength $members] loads moved to [$masked getName]"
-      set suffix _b
-    }
+    set source_n [gate inv [centre $mask_gate] [list $source] b0_${name}_source_n]
   }
+  join_pin $mask_gate A $source_n
+  join_pin [$input getInst] [[$input getMTerm] getName] $masked
+  puts "  [$net getName]: masked at [[$input getInst] getName]/[[$input getMTerm] getName]"
 }
 
 # Change (b): hint off
@@ -708,8 +674,11 @@ set stage_point [centre $stage]
 puts [format "  %-24s %s, %.1f um from its point" control_hint_off_stage [$stage getName] \
   [distance $midway $stage_point]]
 
-# To the stage's D input, the bit itself, from the read-back's inverter
-set to_stage [carry $bit_high [centre [driver_of $bit_high]] $stage_point b0_hint_off_a 0]
+# To the stage's D input, the bit itself, from the read-back's inverter. That
+# inverter also drives the read-back's wire to the hold register, so the chain
+# takes its first inverter beside it: hung on that wire, the chain's first
+# 52 um hop took 163 ps at SS and the stage missed setup by 5.2 ps.
+set to_stage [carry $bit_high [centre [driver_of $bit_high]] $stage_point b0_hint_off_a 1]
 join_pin $stage D $to_stage
 
 # From the stage's QN, the bit's complement, to the hint gate

@@ -373,6 +373,21 @@ if { [catch {
     error "[llength $missing] loaded drivers without parasitics, listed in $out/$name.unannotated.txt"
   }
 
+  # Setup slack at the inputs of the top's own cells, by which B0's respin
+  # ranks the inputs that it may mask
+  if { $step == "flat" && $mode == "func" && $corner == "slow" } {
+    set table [open $out/$name.pin_slacks.tsv w]
+    foreach cell [get_cells *] {
+      if { [dict exists $partitions [get_full_name $cell]] } {
+        continue
+      }
+      foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        puts $table "[get_full_name $pin]\t[get_property $pin slack_max]"
+      }
+    }
+    close $table
+  }
+
   # Summary
   lassign [side_figures max] setup_worst setup_total setup_failing
   lassign [side_figures min] hold_worst hold_total hold_failing
