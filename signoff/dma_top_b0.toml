@@ -100,8 +100,8 @@ reason = "the register bridge's request and acknowledge levels, each taken throu
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bridge.request_address", "u_register_bridge.request_data", "u_register_bridge.request_write"]
-to = ["u_register_block.cfg_enable", "u_register_block.cfg_wq_enable", "u_register_block.read_hold", "spare_38_sdfhx1_0"]
-reason = "the access is held in regclk flops from before the request level rises until the acknowledge has come back, and the clk side uses it only after the synchronized request level has changed; B0's CONTROL bit 1 is spare_38_sdfhx1_0, the spare flop that the respin connects nearest the register block, loaded by the same strobe"
+to = ["u_register_block.cfg_enable", "u_register_block.cfg_wq_enable", "u_register_block.read_hold", "spare_51_sdfhx1_0"]
+reason = "the access is held in regclk flops from before the request level rises until the acknowledge has come back, and the clk side uses it only after the synchronized request level has changed; B0's CONTROL bit 1 is spare_51_sdfhx1_0, the spare flop that the respin connects nearest the register block, loaded by the same strobe"
 
 [[crossing]]
 scheme = "qualified"
