@@ -70,6 +70,11 @@ call of 99a2cbf (repairs)      dma_top_b0     GDS, flat     +10.0     0        +
 dev build of 6e9dd48           dma_engine     GDS, --only   +5.4      0        +17.6     8          -     -
 dev build of 6e9dd48           dma_top        GDS, tool     +10.5     0        +16.2     1          -     -
 dev build of 6e9dd48           dma_top_b0     GDS, flat     -89.8     -618.2   +16.2     0 (ECO)    -     -
+B0 respin (54947ea, dev)       dma_top_b0     GDS, flat     +3.6      0        +16.2     0 (ECO)    -     -
+call of 54947ea                dma_engine     GDS, sign-off +5.4      0        +17.6     8          0     6,959
+call of 54947ea                dma_frontend   GDS, sign-off +16.3     0        +16.1     15         0     3,425
+call of 54947ea                dma_top        GDS, sign-off +16.0     0        +16.1     1          0     4,615
+call of 54947ea, B0 (0caeb6b)  dma_top_b0     GDS, sign-off +13.0     0        +16.1     0 (ECO)    0     4,615
 ============================== ============== ============= ========= ======== ========= ========== ===== ==========
 
 Area is the standard-cell area without macros. "tool" is the layout tool's timer on extracted
