@@ -1121,19 +1121,23 @@ takes over whole from global placement on (``KEEP_NETS`` in the top's settings),
 placement's timing repair would otherwise fold them into its own gates.
 
 An engine request is driven by an AND-OR gate in the routed A0 netlist (the mux on its grant), and
-it is masked at one input of each AND term, the input with the most setup slack, not at its
-output, so that the path from ``wr_last`` through the request to the round-robin pointer keeps its
-A0 wires and delay. Where a term's inputs have less than 90 ps of slack at placement estimates,
-the mask goes to the inputs of the gate that drives it, if that gate drives nothing else (engine 0).
-The pointer's update comes from an OA33, and all three inputs of its second OR group are masked. A
-masked input ``s`` becomes ``NOR2(~s, record_forced)``, an inverter and a NOR2 beside the gate that
-it feeds. ``~record_forced`` is made once, by a NAND2 beside the two registers, and an inverter
-there drives four buffers, each the XOR2x2 of a cluster near the registers with its other input
-tied low, which carry ``record_forced`` to the masks in groups of three along the strip. The mask
-farthest from the registers takes ``record_forced`` in two gates from the count's own QN,
-``NOR2(~record_pending_count[2], record_grant)`` beside the registers, through a fifth XOR2x2. With
-masks after the gates and two x1 inverters for ``record_forced``, B0's flat timing at SS missed
-setup by 59.7 ps on the path from ``wr_last`` to the pointer (run record Repairs and a new layout).
+it is masked at one input of each AND term, not at its output, so that the path from ``wr_last``
+through the request to the round-robin pointer keeps its A0 wires and delay. The respin takes the
+input with the most setup slack in flat timing of A0 at SS (a table that the flat session of A0
+writes); where that is under 150 ps, the masks go to the inputs of the gate that drives the term,
+if that gate drives nothing else (engines 0, 2 and 3). The pointer's update comes from an OA33
+whose first OR group carries the requests: the inputs of its second OR group are masked, but for
+the one that is engine 3's request, which its own masks cover. A masked input ``s`` becomes
+``NOR2(~s, record_forced)``, a NOR2 beside the gate that it feeds, with ``~s`` from a spare
+inverter beside the NOR2, or the input of A0's own inverter where one drives ``s``.
+``record_forced`` is made as ``NOR2(~record_pending_count[2], record_grant)`` from the count's own
+QN, once for each two masks: each NOR2 stands beside a buffer, the XOR2x2 of a cluster near the
+registers with its other input tied low, which drives the wires to its two masks. The true grant
+comes from spare inverters of the grant's QN beside the registers, one for each two NOR2s, since
+A0's inverter of the grant has no load to spare. The mask farthest from the registers shares the
+nearest buffer with the pointer's two masks. With one x1 inverter driving four such buffers, and
+masks ranked by the top's own timing on the partitions' views, B0's flat timing at SS missed setup
+by 89.8 ps (run record B0 setup on the fixed-outline A0, and the call of 54947ea).
 
 The hint register takes the top's reset at its true level from a spare inverter beside it, fed by
 the nearest branch of the reset stage's QN, since the top's registers take the reset from the QN
@@ -1141,31 +1145,28 @@ and A0 has no inverter of it. Its AOI22 takes the data bit from a spare inverter
 the bridge's data register, because A0 makes that bit with an INVxp33 55 um from the hint register,
 and the AOI22 on its wire took the net over the slew limit at SS (432 ps against 320 ps in B0's
 sign-off run of the ``ea83542`` call, run record Release 1.1, section The one call). These are the
-cells of the respin's log in the ``make signoff`` call of ``99a2cbf``. On the A0 of ``6e9dd48``,
-whose engine outline is fixed, the respin masks thirteen inputs (three for engine 3 as well) and
-misses setup (run record Repairs, section After the call).
+cells of the respin's log in the ``make signoff`` call of ``54947ea``.
 
 .. list-table::
    :header-rows: 1
 
    * - Function
      - Cells
-   * - ``~record_forced``, from the true ``record_pending_count[2]`` and the inverted
-       ``record_grant``, and ``record_forced`` from it for four groups of masks
-     - 1 NAND2, 1 inverter, 4 XOR2x2
-   * - ``record_forced`` for the farthest mask, from the inverted count and the true grant, and
-       its buffer
-     - 1 NOR2, 1 XOR2x2
-   * - ``write_pointer_update & ~record_forced``, masked at three inputs of its OA33
-     - 3 NOR2, 3 inverters
-   * - four engine requests, masked at nine inputs of their AND terms
-     - 9 NOR2, 9 inverters
+   * - ``record_forced`` for six buffers, from the inverted ``record_pending_count[2]`` and the
+       true ``record_grant``, made by three spare inverters of the grant's QN
+     - 6 NOR2, 6 XOR2x2; 2 inverters and 1 NOR2 as an inverter
+   * - four engine requests, masked at eleven inputs of their AND terms (two of them from A0's
+       own inverters)
+     - 11 NOR2, 9 inverters
+   * - ``write_pointer_update & ~record_forced``, masked at two inputs of its OA33 (one of them
+       from A0's own inverter)
+     - 2 NOR2, 1 inverter
    * - ``control_hint_off``
      - 1 SDFHx1
    * - its next state, ``control_write ? reg_wdata[1] : control_hint_off & rst_n``, with the
        data bit made again beside the bridge's data register and the reset's true level beside
        the register
-     - 1 NOR2, 1 AOI22, 4 inverters
+     - 1 NOR2, 1 AOI22, 3 inverters
    * - read-back into bit 1 of the read data
      - 2 NAND2, 2 inverters
    * - ``control_hint_off_stage``, about halfway along the strip
@@ -1175,13 +1176,13 @@ misses setup (run record Repairs, section After the call).
    * - ``wrreq_hint_next & ~control_hint_off_stage``
      - 1 NAND2, 1 INV
    * - total
-     - 51 gates (4 NAND2, 14 NOR2, 1 AOI22, 5 XOR2x2 and 27 inverters) and two SDFHx1, no clock
+     - 57 gates (3 NAND2, 21 NOR2, 1 AOI22, 6 XOR2x2 and 26 inverters) and two SDFHx1, no clock
        gate
 
 A top cluster holds two NAND2, two NOR2 and two inverters and one each of the other kinds. A NOR2
 with one input tied low can serve as an inverter and an AOI22 with one pair tied low as a NAND2,
-and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer. The 32 gates of
-the record priority come from clusters at the masks and beside the two registers, the flop and its
+and the respin takes an AOI22 for a NAND2 where it stands more than 8 um nearer. The 38 gates of
+the record priority come from clusters at the masks, beside the two registers and around them, the flop and its
 gates from clusters near the register block and its bridge, the stage from one halfway, the hint
 gate from one at the port, and the 8 inverters that carry the bit from clusters along the strip,
 each driving at most 60 um of wire, in the same log. Neither flop needs a clock gate, so both stay on their spares' ungated leaves (design
@@ -1232,11 +1233,11 @@ on A0's RTL or a bad patch. A copy of the sources with counters in the write arb
 copy_offsets and arbiter runs, with 2 and 7 forced grants, and both runs pass.
 
 Synthesis of the B0 top with the A0 top's script and constraints (``make synth-dma_top_b0``, in
-the ``make signoff`` call of ``99a2cbf``) gives 15,219 standard cells, against 15,318 for A0.
+the ``make signoff`` call of ``54947ea``) gives 15,219 standard cells, against 15,318 for A0.
 Synthesis restructures the logic around the changes, so the difference is not the count of the
 ECO, which is the table above.
 
-B0 of release 1.1 is signed off: its sign-off run passed, with its frozen table, the equivalence
-against its synthesis and B0's own bench runs, and the XOR of device layers and M1 against A0 was
-empty (run record Release 1.1). B0 of the repaired design is not yet: its respin misses setup in
-flat timing on the current A0 (run record Repairs, section After the call).
+B0 of the repaired design is signed off: its sign-off run on the build of the ``make signoff``
+call of ``54947ea`` passed, with its frozen table, the equivalence against its synthesis and B0's
+own bench runs, and the XOR of device layers and M1 against A0 was empty (run record B0 setup
+on the fixed-outline A0, and the call of 54947ea). B0 of release 1.1 was signed off before it (run record Release 1.1).
