@@ -1113,8 +1113,9 @@ when the bit changes keeps its hint.
 Spare cells
 -----------
 
-The A0 flops have only an inverted output, and in the A0 synthesis netlist an inverter also gives
-the true ``record_grant`` and ``record_pending_count[2]``, so both polarities are at hand. The
+The A0 flops have only an inverted output: the respin takes ``record_pending_count[2]``'s QN as it
+is, and the true ``record_grant`` from spare inverters of its QN, since A0's own inverter of the
+grant has no load to spare. The
 layout of B0 (``flow/b0_respin.tcl``) takes each gate from the free spare nearest the point where
 it is needed, so that the x1 spares drive short wires. A0 keeps the seven nets that the respin
 takes over whole from global placement on (``KEEP_NETS`` in the top's settings), since the

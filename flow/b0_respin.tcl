@@ -46,17 +46,6 @@ proc output_net { inst } {
   utl::error FLW 942 "[$inst getName] drives no net."
 }
 
-# The net that an inverter of this net drives, for the other polarity
-proc inverted_net { net } {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^INVx} [[$inst getMaster] getName]] } {
-      return [output_net $inst]
-    }
-  }
-  utl::error FLW 943 "No inverter of [$net getName] in the A0 layout."
-}
-
 proc mark_changed { args } {
   foreach net $args {
     if { [lsearch -exact $::changed_nets $net] < 0 } {

@@ -132,3 +132,7 @@ of its checks on both (58 free M7 stripes, 33.8% of the area, with no M7 shape o
 
 CI (``.ci/run``, empty ``HOME``) passed on a clean clone of ``54947ea`` in 17 min 3 s, beside the
 call's build.
+
+After the call, an unused procedure (``inverted_net``) was taken out of ``flow/b0_respin.tcl``;
+the respin run again with it removed, on the dev build, gives B0's DEF byte for byte as the call's
+(``06d9bd91e9dc``).
