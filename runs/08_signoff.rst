@@ -99,14 +99,14 @@ Flat timing
 parasitics with ``read_spef -path`` (the four engines share one file) and times both modes at SS
 and FF with the top's constraints.
 
-====== ====== ============= ============= ========
+====== ====== ============== ============= ========
 Mode   Corner Setup WNS (ps) Hold WNS (ps) Verdict
-====== ====== ============= ============= ========
-func   SS     +10.6         +30.0         PASS
-func   FF     +215.6        +14.8         PASS
-shift  SS     +139.8        +30.0         PASS
-shift  FF     +495.1        +14.8         PASS
-====== ====== ============= ============= ========
+====== ====== ============== ============= ========
+func   SS     +10.6          +30.0         PASS
+func   FF     +215.6         +14.8         PASS
+shift  SS     +139.8         +30.0         PASS
+shift  FF     +495.1         +14.8         PASS
+====== ====== ============== ============= ========
 
 No path fails in any mode or corner (``build/flat/summary.txt``). The same timer gives +21.4 ps
 for the top alone on the partitions' views, +3.3 ps for the engine and +7.8 ps for the front end
