@@ -936,8 +936,8 @@ centre lies under a macro). The tree, the hold buffers and the electrical ECO ad
 that point, so each level sizes its clusters for the cell area that it expects after routing
 (``SPARE_AREA_GROWTH``: 16% in the engine, 18% in the front end and 45% at the top), and the
 clusters that the grid leaves short go to the grid cells with the fewest flops, away from the
-densest logic. The figures in the table are those of the dev build of the repaired design's layouts at
-``6e9dd48`` (``make spares-routed``).
+densest logic. The figures in the table are those of the ``make signoff`` call of ``0958b4a``
+(``make spares-routed``).
 
 The top's flops are spread thinly along the strip, so its grid needs about as many clusters as an
 engine's. Each cluster holds one flop, and the rest of the 2% is in gates. A B0 change then
@@ -1146,7 +1146,7 @@ and A0 has no inverter of it. Its AOI22 takes the data bit from a spare inverter
 the bridge's data register, because A0 makes that bit with an INVxp33 55 um from the hint register,
 and the AOI22 on its wire took the net over the slew limit at SS (432 ps against 320 ps in B0's
 sign-off run of the ``ea83542`` call, run record Release 1.1, section The one call). These are the
-cells of the respin's log in the ``make signoff`` call of ``54947ea``.
+cells of the respin's log in the ``make signoff`` call of ``0958b4a``.
 
 .. list-table::
    :header-rows: 1
@@ -1234,11 +1234,11 @@ on A0's RTL or a bad patch. A copy of the sources with counters in the write arb
 copy_offsets and arbiter runs, with 2 and 7 forced grants, and both runs pass.
 
 Synthesis of the B0 top with the A0 top's script and constraints (``make synth-dma_top_b0``, in
-the ``make signoff`` call of ``54947ea``) gives 15,219 standard cells, against 15,318 for A0.
+the ``make signoff`` call of ``0958b4a``) gives 15,219 standard cells, against 15,318 for A0.
 Synthesis restructures the logic around the changes, so the difference is not the count of the
 ECO, which is the table above.
 
-B0 of the repaired design is signed off: its sign-off run on the build of the ``make signoff``
-call of ``54947ea`` passed, with its frozen table, the equivalence against its synthesis and B0's
-own bench runs, and the XOR of device layers and M1 against A0 was empty (run record B0 setup
-on the fixed-outline A0, and the call of 54947ea). B0 of release 1.1 was signed off before it (run record Release 1.1).
+B0 of the repaired design is signed off: its sign-off run in the ``make signoff`` call of
+``0958b4a`` passed, with its frozen table, the equivalence against its synthesis and B0's own
+bench runs, and the XOR of device layers and M1 against A0 was empty (run record The make signoff
+call of 0958b4a). B0 of release 1.1 was signed off before it (run record Release 1.1).

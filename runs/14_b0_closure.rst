@@ -3,8 +3,10 @@ B0 setup on the fixed-outline A0, and the call of 54947ea
 
 On the A0 whose engine outline is fixed (``3f7b403``; top DEF ``a86d0e288c7f``, as
 ``eco/a0_top.sha256`` holds), B0's respin of ``b1e6c7d`` missed setup in flat timing at SS by
-89.8 ps (run record Repairs and a new layout, section After the call). ``54947ea`` closes it, and
-its ``make signoff`` call signs off the repaired design (section The call). Figures named "dev
+89.8 ps (run record Repairs and a new layout, section After the call). ``54947ea`` closes it. Its
+``make signoff`` call passed the engine, the front end, the top and every one of the project's own
+checks, but B0's run in it failed on a stale name (section The call), so that call did not sign
+off the repaired design. Figures named "dev
 build" come from a working build of ``b1e6c7d`` in a clone on a new machine, with the layout steps
 on four threads; its A0 top DEF hashes as ``eco/a0_top.sha256`` holds, and its A0 flat timing gave
 +10.9 ps at SS and +16.2 ps of hold at FF, as before.

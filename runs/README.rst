@@ -75,6 +75,10 @@ call of 54947ea                dma_engine     GDS, sign-off +5.4      0        +
 call of 54947ea                dma_frontend   GDS, sign-off +16.3     0        +16.1     15         0     3,425
 call of 54947ea                dma_top        GDS, sign-off +16.0     0        +16.1     1          0     4,615
 call of 54947ea, B0 (0caeb6b)  dma_top_b0     GDS, sign-off +13.0     0        +16.1     0 (ECO)    0     4,615
+call of 0958b4a                dma_engine     GDS, sign-off +5.4      0        +17.6     8          0     6,959
+call of 0958b4a                dma_frontend   GDS, sign-off +16.3     0        +16.1     15         0     3,425
+call of 0958b4a                dma_top        GDS, sign-off +16.0     0        +16.1     1          0     4,615
+call of 0958b4a                dma_top_b0     GDS, sign-off +13.0     0        +16.1     0 (ECO)    0     4,615
 ============================== ============== ============= ========= ======== ========= ========== ===== ==========
 
 Area is the standard-cell area without macros. "tool" is the layout tool's timer on extracted
@@ -111,3 +115,6 @@ writes it (``signoff run signoff/LEVEL.toml --record``), and later runs must sta
 - ``13_repairs.rst``: seven RTL repairs and their tests, the restored M7 and crossing checks, the
   top's clock trunks and repeaters, B0's masks on the new A0, the call of ``99a2cbf`` and the
   engine's fixed outline
+- ``14_b0_closure.rst``: B0's setup on the fixed-outline A0, the call of ``54947ea`` and its
+  stale crossing name
+- ``15_signoff_call.rst``: the ``make signoff`` call of ``0958b4a``, which passed at every level
