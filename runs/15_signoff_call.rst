@@ -75,7 +75,7 @@ capacity, each by one track, before detailed routing, which ended with no violat
 The floorplan check's utilization measure on the routed DEFs gives 48.0% in the engine (target
 47%) and 52.7% in the front end (target 52%). SLVT cells are 8.5% of the engine's standard cells
 without fill and decap, 9.1% of the front end's and 21.5% of the top's, counted from the DEFs'
-components by hand after the call, since no script of the project counts them. B0's worst paths in flat
+components in a one-off count after the call, since no script of the project counts them. B0's worst paths in flat
 timing at SS are the hint bit's chain (``spare_51_sdfhx1_0`` to ``spare_48_sdfhx1_0``, +3.6 ps) and
 ``record_grant`` to ``mesh_rdcpl_ready`` (+4.3 ps).
 
