@@ -72,10 +72,10 @@ of ``54947ea`` and B0's run at ``0caeb6b``.
 The layout logs and the routed DEFs of the call's build give the figures of the open items. Global
 route left 8 gcell edges in the engine, 15 in the front end and 1 at the top over the adjusted
 capacity, each by one track, before detailed routing, which ended with no violation at every level.
-The floorplan check's utilization measure on the routed DEFs gives 48.0% in the engine (target
-47%) and 52.7% in the front end (target 52%). SLVT cells are 8.5% of the engine's standard cells
-without fill and decap, 9.1% of the front end's and 21.5% of the top's, counted from the DEFs'
-components in a one-off count after the call, since no script of the project counts them. B0's worst paths in flat
+The floorplan check's utilization measure on the routed DEFs gives 48.0% in the engine (target 47%)
+and 52.7% in the front end (target 52%). SLVT cells are 8.5% of the engine's standard cells without
+fill and decap, 9.1% of the front end's and 21.5% of the top's, counted from the DEFs' components in
+a one-off count after the call, since no script of the project counts them. B0's worst paths in flat
 timing at SS are the hint bit's chain (``spare_51_sdfhx1_0`` to ``spare_48_sdfhx1_0``, +3.6 ps) and
 ``record_grant`` to ``mesh_rdcpl_ready`` (+4.3 ps).
 
